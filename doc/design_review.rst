@@ -1,0 +1,126 @@
+Scioto-BMC design review
+========================
+
+The plan was reviewed against the requirements before design work started,
+and a second reading of the plan added cases 11 to 14. Each row gives the
+failing case as found, the fix that the specification now carries, and the
+test or run that covers it. Runs are named as in the testbench's test plan and
+the flow's run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A change equal in all eight phases of a term makes no image, and an
+       arithmetic shift rounds every step down, so each coefficient creeps
+       toward +511 on a steady input.
+     - serious
+     - Steps are rounded to nearest, ties to even, and a term's eight steps
+       sum to exactly zero. The specification states the excitation.
+     - model check of the long single-tone run; bench runs ``single_tone``
+       and ``workload`` (common mode read back after every update)
+   * - 2
+     - A short core reset during a register read clears the acknowledge; the
+       core then serves the same request again and ``reg_ack`` pulses twice.
+     - serious
+     - The core side of the handshake is reset only by the register reset's
+       copy in ``clk_core``. A core reset only holds off service.
+     - bench run ``reset_handshake`` (core reset in each cycle of a read and
+       of a write)
+   * - 3
+     - Clock gates closed at power-up keep the synchronous reset from the
+       gated units, so the profile SRAM's controls stay unknown.
+     - serious
+     - Every clock gate is forced open while its domain's reset is asserted,
+       and the minimum reset length counts the gate.
+     - bench run ``reset_core`` (core reset in each calibration phase); the
+       four-state reset simulation
+   * - 4
+     - The last residual write and the first correlator read meet on the
+       single-port residual SRAM, so one row is lost in every iteration.
+     - serious
+     - CAPTURE ends after the last residual write, and CORRELATE starts one
+       cycle later. The image filter runs 8 groups ahead of the first row.
+     - bit-exact coefficients against the model after every update, bench
+       run ``workload``
+   * - 5
+     - The lane 7 Hilbert regressor needs six compressor levels and a 20-bit
+       carry-propagate add in one cycle, about 1,000 ps against 864.
+     - serious
+     - The regressor is split over stages A1 and A2, and the latency is 6.
+     - placed timing at the slow corner with scan, clock gates, OCV and
+       uncertainty
+   * - 6
+     - With Booth recoding and the compressor tree in stage B, stages B and
+       C differ by about 185 ps of slack.
+     - serious
+     - The bank holds registered Booth digits, one compressor level moves
+       into stage C, and the cut follows placed timing.
+     - the stage-balance report on the placed and routed databases
+   * - 7
+     - A profile selected during correlation receives the old profile's
+       gradient, or a change during write-back splits rows between profiles.
+     - minor
+     - A CONTROL write is accepted only in CAPTURE, CORRELATE or IDLE. It
+       abandons the iteration, loads the named profile, and restarts.
+       Write-back always completes first.
+     - bench run ``profile``
+   * - 8
+     - A 14 um channel between a pair of SRAMs is 68% full with its
+       registers, adders and hold buffers.
+     - minor
+     - Channels of 17 um, about 52% full.
+     - floorplan check in CI; placement density and congestion reports
+   * - 9
+     - Each sample bit of the port register feeds about 34 adder inputs, not
+       14.
+     - minor
+     - Constant multiples are shared per sample, and the port register is
+       cloned by placed location until no register drives more than 16 loads.
+     - fanout report after cloning, and the equivalence check of the cloned
+       netlist
+   * - 10
+     - A change of TERMS changes the number of history SRAMs, and TERMS = 4
+       leaves an odd SRAM that fits no pair.
+     - minor
+     - Not changed. TERMS is set once from the first synthesis, and a value
+       other than 3 is reviewed like any change of architecture.
+     - cell counts of the first synthesis, recorded in the run records
+   * - 11
+     - With ``adc_valid`` low, a paused capture never reaches the point where
+       a profile change applies, so the register port hangs or the old
+       profile stays in use long after the gap.
+     - serious
+     - Capture never pauses, so an iteration always takes 1,313 cycles. A
+       CONTROL write abandons capture or correlation at once, also while
+       frozen.
+     - bench run ``profile`` (CONTROL writes with ``adc_valid`` low)
+   * - 12
+     - A coefficient clipped at +511 while the other seven phases still step
+       changes the term's sum by the clipped amount in every iteration.
+     - serious
+     - A term whose update would take any coefficient out of range keeps all
+       eight values in that iteration, and STATUS flags it.
+     - model unit check; bench runs ``limit`` and ``single_tone``
+   * - 13
+     - An invalid group inside the image filter's window leaves a captured
+       row with a stale residual, or with a sign made from zeroed samples.
+     - serious
+     - The residual is always written, and it is zero when any group whose
+       samples reach it was invalid. A zero residual adds nothing in the
+       correlator.
+     - model unit check; bench run ``bursty``
+   * - 14
+     - A freeze acknowledged while correlation is finishing can still be
+       followed by an update, so a host reads a mixture of two sets.
+     - serious
+     - A CONTROL write is accepted only outside UPDATE and WRITEBACK, and it
+       is acknowledged after the profile load, so no update starts after the
+       acknowledge.
+     - bench run ``profile``

@@ -1,0 +1,340 @@
+Scioto-BMC interface
+====================
+
+This document describes what you see at the ports and registers of
+``scioto_bmc``. The arithmetic, the calibration sequence, the cycle numbering
+and the resets are defined in the Scioto-BMC specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 1.125 GHz, the sample clock divided by eight
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core reset, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - the samples of this cycle are valid
+   * - ``adc_data``
+     - in
+     - 96
+     - ``clk_core``
+     - west
+     - lane ``k`` in bits ``12k + 11`` to ``12k``, two's complement
+   * - ``ddc_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - ``adc_valid`` of the group, 6 cycles later
+   * - ``ddc_data``
+     - out
+     - 112
+     - ``clk_core``
+     - east
+     - corrected lane ``k`` in bits ``14k + 13`` to ``14k``, zero while
+       ``ddc_valid`` is low
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 200 MHz, asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - request, four-phase
+   * - ``reg_write``
+     - in
+     - 1
+     - ``clk_reg``
+     - north
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``clk_reg``
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - north
+     - acknowledge, four-phase
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - north
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - south
+     - scan shift enable, also the test enable of every clock gate; 0 in
+       functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - south
+     - one input per scan chain
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - south
+     - one output per scan chain
+
+Every input is sampled by a port register and every output is driven by one,
+``reg_ack`` and ``reg_rdata`` included. The ADC input has 580 ps of input
+delay, the downconverter output 400 ps of output delay, and the register port
+2.5 ns of input and output delay, all counted from the clock at the
+registers.
+
+Sample stream
+-------------
+
+The ADC presents one group of eight samples in every ``clk_core`` cycle with
+``adc_valid``. The block accepts a group in every cycle, with no stall and no
+back pressure. The corrected group appears on ``ddc_data`` exactly 6 cycles
+after its input cycle, in every lane, with ``ddc_valid`` equal to the input's
+``adc_valid``. While ``ddc_valid`` is low, ``ddc_data`` is zero.
+
+The samples of an invalid group are taken as zero by the filters, so the
+outputs of the valid groups next to it are corrected with zero neighbours. An
+invalid group also keeps the rows captured near it out of the calibration
+(their residual is zero).
+
+After a core reset, ``ddc_valid`` stays low until the first group accepted
+after reset (see the specification's reset section) has passed the pipeline.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+A transfer is a four-phase handshake on ``clk_reg``:
+
+1. You drive ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and
+   raise ``reg_req`` in the same or a later cycle.
+2. You hold all four stable until ``reg_ack`` rises. The block loads
+   ``reg_rdata`` in the cycle in which it raises ``reg_ack``: with the read
+   data for a read, and with zero for a write.
+3. You lower ``reg_req`` once you see ``reg_ack`` high.
+4. The block lowers ``reg_ack``. You may raise the next ``reg_req`` once you
+   see ``reg_ack`` low.
+
+``reg_rdata`` keeps its value until the next acknowledge. A request that is
+lowered before its acknowledge is a protocol error, and its outcome is not
+defined.
+
+The request crosses into ``clk_core`` and the acknowledge back into
+``clk_reg`` through synchronizers of two flip-flops. Address, data and the
+direction stay in their port registers and are read by the other domain only
+while the handshake holds them stable. A read of a plain register takes about
+5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. Accesses that must wait
+for the calibration control (below) take longer, but never more than 300
+``clk_core`` cycles after the core has left reset.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. An address that is not listed reads as zero,
+ignores writes and is acknowledged as usual. No read has a side effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - ``0x000``
+     - CONTROL
+     - read, write
+     - ``[0]`` FREEZE, ``[12:8]`` PROFILE, ``[19:16]`` STEP; other bits read 0
+   * - ``0x001``
+     - STATUS
+     - read
+     - ``[2:0]`` PHASE, ``[12:8]`` active profile, ``[16 + t]`` LIMIT of term
+       ``t`` at the last update
+   * - ``0x002``
+     - ITERATION
+     - read
+     - ``[15:0]`` updates since the core reset, wrapping
+   * - ``0x003``
+     - PROFILE_HIGH
+     - read, write
+     - ``TERMS = 4`` only: ``[7:0]`` are bits 39 to 32 of every PROFILE write;
+       reads 0 for ``TERMS`` below 4
+   * - ``0x040 + 4k + t``
+     - COEF
+     - read
+     - live coefficient ``c[t][k]`` of phase ``k`` (0 to 7) and term ``t``,
+       sign-extended to 32 bits; zero for ``t`` not below ``TERMS``
+   * - ``0x100 + row``
+     - PROFILE
+     - read, write
+     - profile memory row ``row`` (0 to 255), row ``8p + k`` is profile ``p``,
+       phase ``k``; term ``t`` in bits ``10t + 9`` to ``10t``; bits above
+       ``10 TERMS - 1`` read 0 and are not stored
+   * - ``0x200 + row``
+     - PROFILE_UPPER
+     - read
+     - ``TERMS = 4`` only: bits 39 to 32 of row ``row`` in ``[7:0]``
+
+CONTROL resets to FREEZE 0, PROFILE 0 and STEP 7. The update shifts each
+accumulator right by STEP + 8 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHASE
+     - Controller phase
+   * - 0
+     - IDLE (frozen)
+   * - 1
+     - CLEAR
+   * - 2
+     - LOAD
+   * - 3
+     - CAPTURE
+   * - 4
+     - CORRELATE
+   * - 5
+     - UPDATE
+   * - 6
+     - WRITEBACK
+
+When requests meet
+~~~~~~~~~~~~~~~~~~
+
+The profile memory has one port. The calibration control uses it for the
+clear, the profile load and the write-back, and the register port uses it for
+PROFILE accesses. The table gives the outcome of every combination.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Meets
+     - Outcome
+   * - PROFILE read or write
+     - WRITEBACK
+     - the access waits until write-back ends; a write to a row of the active
+       profile then replaces the row just written back
+   * - PROFILE read or write
+     - CLEAR
+     - the access waits until the clear ends, so a read returns zero and a
+       write lands after the clear
+   * - PROFILE read or write
+     - LOAD
+     - the access waits until the load ends
+   * - PROFILE write to the active profile
+     - a running iteration
+     - only the memory changes; the bank keeps its coefficients, and the next
+       write-back overwrites the row. Write CONTROL to load the row
+   * - CONTROL write
+     - CAPTURE or CORRELATE
+     - accepted at once; the iteration is abandoned without an update, the
+       profile is loaded, and a new iteration starts unless FREEZE is set
+   * - CONTROL write
+     - UPDATE or WRITEBACK
+     - waits until write-back ends, then as above; the update in progress
+       completes
+   * - CONTROL write
+     - CLEAR or LOAD
+     - waits until the load ends, then as above
+   * - CONTROL write
+     - IDLE
+     - accepted at once; the profile is loaded, and the loop starts again if
+       FREEZE is cleared
+   * - CONTROL write, acknowledged
+     - any later cycle
+     - the bank already holds the named profile, and while FREEZE is set no
+       update starts and no coefficient changes
+   * - COEF read
+     - the bank replacement at the end of UPDATE
+     - the read returns the coefficient before or after that edge; reads of
+       several coefficients can mix two iterations unless FREEZE is set
+   * - STATUS, ITERATION, CONTROL, COEF read
+     - any phase
+     - served at once
+
+Resets in a transfer
+~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_core_n`` asserted before the core serves a request
+     - the request waits; it is served once, after the core leaves reset,
+       and accesses to CONTROL and PROFILE wait further for the clear and load
+   * - ``rst_core_n`` asserted after the core has served a request
+     - ``reg_ack`` still rises with the data already served, exactly once
+   * - ``rst_reg_n`` asserted in a transfer
+     - ``reg_ack`` falls or stays low, ``reg_rdata`` clears, and the core side
+       sees the request fall. A write that the core accepted before it saw the
+       request fall has taken effect; repeat any transfer that was not
+       acknowledged
+   * - request raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises
+     - served normally, once the port side has left reset 3 ``clk_reg``
+       edges later
+   * - request raised in the first cycle after ``rst_core_n`` rises
+     - served normally once the core has left reset, 3 ``clk_core`` edges
+       after ``rst_core_n`` is first sampled high
+
+A core reset clears CONTROL, so settings written before it are lost.
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, balanced to
+within one flip-flop of each other. ``scan_en`` high shifts every chain by one
+flip-flop on each clock edge. In shift mode both clocks run at 10 ns. A chain
+that passes from one clock domain to the other does so through a lockup latch,
+and no chain ends on the first stage of a synchronizer. ``scan_en`` is also the
+test enable of every clock gate, so every register is clocked while shifting.
+Hold ``scan_en`` low in functional mode.

@@ -1,0 +1,373 @@
+Scioto-BMC specification
+========================
+
+Scioto-BMC equalizes the bandwidth mismatch between the eight sub-converters
+of an eight-way interleaved 9 GS/s RF-sampling ADC and keeps its own
+correction calibrated in the background. It is one flat ASAP7 hard macro,
+``scioto_bmc``, clocked by ``clk_core`` at 1.125 GHz (888.8 ps). Every core
+cycle carries one sample of each sub-converter, so the block processes eight
+samples per cycle and never stalls.
+
+Lane ``k`` of input group ``n`` holds sample ``m = 8n + k`` of the full-rate
+stream. A filter tap at offset ``j`` from sample ``m`` therefore reaches lane
+``(k + j) mod 8`` of group ``n - 1``, ``n`` or ``n + 1``. Every tap of every
+filter in this document lies within one group of the sample.
+
+The ports, registers and handshake are described in the interface
+specification. This document fixes the arithmetic, the pipeline, the
+calibration sequence and the resets, which together make the block bit-exact
+against the reference model in ``model/``.
+
+Cycle numbering
+---------------
+
+Rising edges of ``clk_core`` are numbered. Input group ``n`` is the value of
+``adc_valid`` and ``adc_data`` sampled at edge ``n``. A register "loaded at
+edge ``e``" shows its new value in the cycle after edge ``e``. All cycle
+counts in this document use this numbering.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+     - Unit
+   * - Input sample ``x``
+     - 12
+     - two's complement, -2048 to 2047
+     - 1 input LSB
+   * - Regressor ``R``
+     - 16
+     - two's complement
+     - 1/4 input LSB
+   * - Coefficient ``c``
+     - 10
+     - two's complement, -512 to 511
+     - gain of 1/4096 on its regressor
+   * - Corrected output ``y``
+     - 14
+     - two's complement, -8192 to 8191
+     - 1/4 input LSB
+   * - Residual ``e``
+     - 16
+     - two's complement
+     - 1/4 input LSB
+   * - Correlator accumulator ``a``
+     - 24
+     - two's complement
+     - 1/4 input LSB
+
+Every rounding in the block is to nearest with ties to even, written
+``rne(v / 2^s)`` below. Saturation to ``w`` bits clips to
+``[-2^(w-1), 2^(w-1) - 1]``.
+
+Correction path
+---------------
+
+Sample input
+~~~~~~~~~~~~
+
+The sample of an invalid group enters the filters as zero:
+``x[m] = adc_valid ? adc_data[12k+11:12k] : 0`` for group ``n``, lane ``k``.
+
+Regressors
+~~~~~~~~~~
+
+The block has ``TERMS`` adaptive terms per phase (2 to 4, built with 3). Term
+``t`` of lane ``k`` in group ``n`` uses the regressor below, with
+``m = 8n + k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Regressor
+     - Exact value
+     - Range
+   * - 0
+     - first derivative ``(x[m+1] - x[m-1]) / 2``
+     - ``R0 = 2 (x[m+1] - x[m-1])``
+     - +/-8190
+   * - 1
+     - second derivative
+     - ``R1 = 4 (x[m+1] - 2 x[m] + x[m-1])``
+     - +/-32760
+   * - 2
+     - 15-tap Hilbert filter, Hamming window
+     - ``R2 = rne(H / 64)`` with
+       ``H = 157 (x[m-1] - x[m+1]) + 39 (x[m-3] - x[m+3]) +
+       12 (x[m-5] - x[m+5]) + 3 (x[m-7] - x[m+7])``
+     - +/-13504
+   * - 3 (``TERMS = 4`` only)
+     - third derivative ``(x[m+2] - 2 x[m+1] + 2 x[m-1] - x[m-2]) / 2``
+     - ``R3 = 2 (x[m+2] - 2 x[m+1] + 2 x[m-1] - x[m-2])``
+     - +/-24576
+
+``TERMS = 2`` keeps terms 0 and 1. The Hilbert taps are
+``round(256 * 2 / (pi j) * (0.54 + 0.46 cos(pi j / 8)))`` for ``j`` = 1, 3, 5
+and 7, so ``R2`` is in units of 1/4 LSB like the others. No regressor can
+overflow 16 bits.
+
+Weighted sum
+~~~~~~~~~~~~
+
+Each lane's output is its sample plus the weighted regressors of its own phase
+``k``::
+
+    v = 2^14 x[m] + sum over t of c[t][k] * R_t[m]
+    y = sat14(rne(v / 2^12))
+
+``ddc_data`` lane ``k`` carries ``y`` when the group is valid and zero when it
+is not. ``ddc_valid`` is ``adc_valid`` of the same group. The coefficient bank
+holds ``c[t][k]`` for every term and phase and is replaced all at once.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Loaded with group ``n`` at edge
+     - Contents
+   * - P
+     - ``n``
+     - port register of ``adc_valid`` and ``adc_data`` (invalid data zeroed)
+   * - A1
+     - ``n + 2``
+     - regressor partial sums in carry-save form, aligned sample
+   * - A2
+     - ``n + 3``
+     - regressors, 16 bits, rounded
+   * - B
+     - ``n + 4``
+     - weighted sum in carry-save form
+   * - C
+     - ``n + 5``
+     - ``ddc_valid`` and ``ddc_data`` port register
+
+Group ``n`` needs group ``n + 1`` for its next-cycle taps, which is in P after
+edge ``n + 1``, so A1 is loaded at edge ``n + 2``. The output of group ``n``
+is launched at edge ``n + 5`` and sampled by the downconverter at edge
+``n + 6``. The latency from input port to output port is therefore 6 cycles in
+every lane, against the 10 that the specification's latency limit allows.
+
+Stage B of group ``n`` uses the coefficient bank as it stands after edge
+``n + 3``. A bank replaced at edge ``u`` is used first by group ``u - 3``.
+
+Calibration loop
+----------------
+
+Image filter and residual
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The image filter is a symmetric 7-tap FIR on the corrected output ``y``, with
+``ddc_data``'s values (zero in invalid groups)::
+
+    z[m] = 20 y[m] - 15 (y[m-1] + y[m+1]) + 6 (y[m-2] + y[m+2]) - (y[m-3] + y[m+3])
+
+Its response is ``(2 - 2 cos w)^3``, which is never negative, rises from zero
+at DC to 64 at the Nyquist frequency of the full-rate stream, and has zero
+phase. The residual of lane ``k`` in group ``n`` is ``e = sat16(z[8n+k])``,
+except that it is zero when ``adc_valid`` was low in any of groups ``n - 2``
+to ``n + 2``, because those are all the groups whose samples reach ``z``.
+
+The sign of the residual is ``sgn(e)``: +1, 0 or -1. A zero residual adds
+nothing in the correlator.
+
+Why the loop converges
+~~~~~~~~~~~~~~~~~~~~~~
+
+Because the image filter ``h`` is symmetric, the gradient of
+``J = E[y (h * y)]`` with respect to ``c[t][k]`` is ``2 E[R_t z]`` taken over
+phase ``k``. ``J`` is the output power weighted by the filter's response, so it
+grows with every interleave image that lands near the Nyquist frequency. The
+loop steps each coefficient against ``sum R_t sgn(e)``, which points the same
+way as that gradient.
+
+A change that is equal in all eight phases of a term is a plain filter on the
+signal and makes no image, so ``J`` cannot tell it from a change of the signal
+itself. The loop therefore never changes a term's common mode (the sum of its
+eight coefficients). The bias that signal leaking through the image filter
+puts on the gradient is the same in every phase for a stationary input, so the
+zero-sum step removes it too.
+
+Excitation
+~~~~~~~~~~
+
+The loop minimizes the image power weighted by the image filter's response.
+It reduces the images when the signal lies mainly below the group rate
+(1.125 GHz), so that its strongest images fall near the Nyquist frequency of
+the full-rate stream, where the filter's weight is high. Signal content higher
+in the band leaks through the image filter, dominates the residual's sign, and
+can make the loop raise the image power. On such inputs, freeze the loop and
+load a stored profile.
+
+A single tone makes the first-derivative and Hilbert regressors of a phase
+proportional, so the loop cannot separate those terms and drifts along their
+difference. The loop needs an input with at least two tones that are not
+symmetric about a multiple of the group rate (1.125 GHz), or a broadband
+signal, for every term to be observable. Under a single tone the coefficients
+stay bounded, because the update holds each term inside its range and keeps its
+common mode, but they do not converge to the mismatch.
+
+Iteration
+~~~~~~~~~
+
+The calibration control runs the phases below in order. ``s`` is the edge at
+which the controller enters CAPTURE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Edges (controller in this phase after them)
+     - Cycles
+     - Action
+   * - CAPTURE
+     - ``s`` to ``s + 1038``
+     - 1,039
+     - row ``r`` (0 to 255) of each history SRAM receives the regressors and
+       the residual of group ``s + 8 + 4r``
+   * - CORRELATE
+     - ``s + 1039`` to ``s + 1296``
+     - 258
+     - all rows are read, and each accumulator sums its regressor times the
+       residual's sign
+   * - UPDATE
+     - ``s + 1297`` to ``s + 1304``
+     - 8
+     - every coefficient takes one step; the bank is replaced at edge
+       ``s + 1305``
+   * - WRITEBACK
+     - ``s + 1305`` to ``s + 1312``
+     - 8
+     - the active profile's 8 rows are written from a copy latched at the
+       update
+   * - next CAPTURE
+     - ``s + 1313``
+     -
+     - or IDLE when freeze is set
+
+An iteration therefore takes 1,313 cycles from the start of capture to the end
+of write-back, against the 4,096 that the specification allows. The new
+coefficients reach the output from group ``s + 1302`` on. The first eight
+groups of CAPTURE flush the image filter, whose registers are clock gated and
+hold stale data while the loop is idle.
+
+Correlator
+~~~~~~~~~~
+
+For every term ``t`` and phase ``k``::
+
+    a[t][k] = sum over rows r of sgn(e[r][k]) * R_t[r][k]
+
+The sum of 256 products of at most 32,760 fits in 24 bits.
+
+Update
+~~~~~~
+
+The update works on each term separately. With ``shift = STEP + 8`` (8 to 23,
+from the CONTROL register)::
+
+    q[k] = rne(a[t][k] / 2^shift)                    for k = 0 to 7
+    S    = q[0] + ... + q[7]
+    f    = floor(S / 8)
+    rho  = S - 8 f                                   (0 to 7)
+    d[k] = q[k] - f - (1 if k < rho else 0)
+    c'[k] = c[t][k] - d[k]
+
+The steps ``d`` sum to exactly zero, so the term's common mode is unchanged.
+If every ``c'[k]`` lies in -512 to 511, the term takes the new values.
+Otherwise the whole term keeps its old values in this iteration and its limit
+flag in STATUS is set. ITERATION counts up and the limit flags are loaded at
+the edge that replaces the bank. A term is therefore never clipped in one phase only,
+which would change its common mode.
+
+Freeze and profiles
+~~~~~~~~~~~~~~~~~~~
+
+The profile memory holds 32 coefficient profiles. Row ``8 p + k`` holds
+profile ``p``, phase ``k``: term ``t`` in bits ``10t + 9`` to ``10t``, and
+zero above the last term. The active profile is the one named in CONTROL.
+
+Every write to CONTROL that the core accepts abandons a capture or correlation
+in progress without an update, loads the named profile into the coefficient
+bank (LOAD, 10 cycles, bank replaced at the edge that ends LOAD), and then
+starts a new iteration, or goes to IDLE when freeze is set. The core accepts
+such a write at edge ``w`` only when the controller is in CAPTURE, CORRELATE or
+IDLE after edge ``w - 1``, so an update or write-back in progress always
+completes first. If the write is
+accepted at edge ``w``, the bank takes the profile at edge ``w + 10``, which is
+also the edge ``s`` of the new CAPTURE. The acknowledge follows the load, so
+once a host sees it, no update can start while freeze is set and the bank
+already holds the named profile. Because write-back keeps the active profile's
+rows equal to the bank, rewriting CONTROL with the same profile reloads the
+same coefficients unless the host has written those rows in the meantime.
+
+Resets
+------
+
+Each reset pin is asynchronous. It enters its clock domain through a
+synchronizer of two flip-flops and one further register that distributes it,
+and every control register then resets synchronously. Datapath registers have
+no reset. While a domain's distributed reset is asserted, every clock gate in
+that domain is forced open, so that the registers behind it see the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_core_n``
+     - valid pipeline, calibration state, coefficient bank, CONTROL (freeze
+       0, profile 0, STEP 7), STATUS, ITERATION; starts the profile memory
+       clear
+     - register handshake (core side), datapath registers
+   * - ``rst_reg_n``
+     - register port (``clk_reg`` side) and, through its own synchronizer into
+       ``clk_core``, the core side of the handshake
+     - everything else
+
+A core reset alone only holds off service at the register port. A request that
+is open meanwhile is neither acknowledged nor lost, and it is served once after
+the core leaves reset. A register reset alone drops ``reg_ack`` and the core
+side sees the request fall.
+
+If ``rst_core_n`` is first sampled high at edge ``E0``, the core registers
+leave reset at edge ``E0 + 3``, and group ``E0 + 3`` is the first that is
+accepted (``ddc_valid`` can be high for it). Every group before it enters the
+filters as zero and counts as invalid for the residual. The controller then clears the
+profile memory in CLEAR (edges ``E0 + 3`` to ``E0 + 258``, one row a cycle),
+loads profile 0 in LOAD (edges ``E0 + 259`` to ``E0 + 268``) and enters CAPTURE
+at edge ``E0 + 269``. A CONTROL write that arrives meanwhile waits and is
+accepted in that CAPTURE. The profile memory writes its rows 0 to 255 at edges
+``E0 + 3`` to ``E0 + 258``.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Derived from
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles (7.2 ns)
+     - 2 synchronizer stages, 1 distribution register, 1 edge for the
+       synchronous reset behind an open clock gate, 1 edge for the gate itself
+       to open, and 3 cycles of margin for the sampling uncertainty of an
+       asynchronous edge
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles (20 ns)
+     - the same 5 edges in ``clk_reg``, and at least 8 ``clk_core`` cycles for
+       the copy of the reset that clears the core side of the handshake
+       (4 ``clk_reg`` cycles are 22 ``clk_core`` cycles)

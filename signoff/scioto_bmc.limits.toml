@@ -1,0 +1,75 @@
+# Scioto-BMC sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# twice the planned 50,000 placed cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# core clock, 1.125 GHz
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.025]
+
+# register clock, 200 MHz, asynchronous to clk_core
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+# scan shift, 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# ADC samples, west edge
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# corrected output to the downconverter, east edge
+[[timing.port]]
+name = "ddc_*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# register port, north edge
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# sustained throughput, eight samples per cycle
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 8.0
+
+# port-to-port latency
+[[goal]]
+figure = "bench_latency_cycles"
+max = 10
+
+# one calibration iteration, capture to coefficient write
+[[goal]]
+figure = "bench_iteration_cycles"
+max = 4096
