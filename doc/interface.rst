@@ -171,14 +171,17 @@ The request crosses into ``clk_core`` and the acknowledge back into
 direction stay in their port registers and are read by the other domain only
 while the handshake holds them stable. A read of a plain register takes about
 5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. Accesses that must wait
-for the calibration control (below) take longer, but never more than 300
-``clk_core`` cycles after the core has left reset.
+for the calibration control (below) take longer, but the core serves every
+request within 300 ``clk_core`` cycles of seeing it, once the core has left
+reset. The synchronizers add their own cycles on top.
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. An address that is not listed reads as zero,
-ignores writes and is acknowledged as usual. No read has a side effect.
+ignores writes and is acknowledged as usual. A write to a read-only register
+is acknowledged and ignored. Bits that the table does not list read as zero.
+No read has a side effect.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +265,13 @@ PROFILE accesses. The table gives the outcome of every combination.
      - the access waits until write-back ends; a write to a row of the active
        profile then replaces the row just written back
    * - PROFILE read or write
+     - UPDATE
+     - served at once; the write-back that follows overwrites a row of the
+       active profile
+   * - PROFILE read or write
      - CLEAR
-     - the access waits until the clear ends, so a read returns zero and a
-       write lands after the clear
+     - the access waits until the clear and the load after it end, so a read
+       returns zero and a write lands after the load
    * - PROFILE read or write
      - LOAD
      - the access waits until the load ends
@@ -296,7 +303,7 @@ PROFILE accesses. The table gives the outcome of every combination.
      - the read returns the coefficient before or after that edge; reads of
        several coefficients can mix two iterations unless FREEZE is set
    * - STATUS, ITERATION, CONTROL, COEF read
-     - any phase
+     - any phase, CLEAR and LOAD included
      - served at once
 
 Resets in a transfer
@@ -311,11 +318,17 @@ No port accepts a transfer while the logic behind it is in reset.
      - Outcome
    * - ``rst_core_n`` asserted before the core serves a request
      - the request waits; it is served once, after the core leaves reset,
-       and accesses to CONTROL and PROFILE wait further for the clear and load
+       and CONTROL writes and PROFILE accesses wait further for the clear and
+       load
+   * - ``rst_core_n`` asserted during the LOAD of an accepted CONTROL write
+     - the write is lost with the rest of CONTROL, and its request, which is
+       not yet acknowledged, is served once after the clear and load
    * - ``rst_core_n`` asserted after the core has served a request
      - ``reg_ack`` still rises with the data already served, exactly once
    * - ``rst_reg_n`` asserted in a transfer
-     - ``reg_ack`` falls or stays low, ``reg_rdata`` clears, and the core side
+     - the port acts normally for the 3 ``clk_reg`` edges that the reset takes
+       through its synchronizer. From then until 3 edges after ``rst_reg_n``
+       rises, ``reg_ack`` is low, ``reg_rdata`` is zero, and the core side
        sees the request fall. A write that the core accepted before it saw the
        request fall has taken effect; repeat any transfer that was not
        acknowledged

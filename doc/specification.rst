@@ -352,22 +352,26 @@ accepted in that CAPTURE. The profile memory writes its rows 0 to 255 at edges
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted. A reset pin must be
+sampled low by at least one edge of its clock after the first stage of its
+synchronizer has settled, so it must stay low for at least two periods of that
+clock. The distributed reset then lasts as many cycles as the pin was sampled
+low, and one edge of it resets every control register, those behind a clock
+gate included, because the gate is forced open by the same reset. The limits
+below keep a margin above that.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum low time
-     - Derived from
+     - Needed
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles (7.2 ns)
-     - 2 synchronizer stages, 1 distribution register, 1 edge for the
-       synchronous reset behind an open clock gate, 1 edge for the gate itself
-       to open, and 3 cycles of margin for the sampling uncertainty of an
-       asynchronous edge
+     - 2 cycles for the synchronizer to see the pin low, 1 edge of the
+       distributed reset
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles (20 ns)
-     - the same 5 edges in ``clk_reg``, and at least 8 ``clk_core`` cycles for
-       the copy of the reset that clears the core side of the handshake
-       (4 ``clk_reg`` cycles are 22 ``clk_core`` cycles)
+     - 2 cycles in ``clk_reg`` for the port side, and 2 ``clk_core`` cycles
+       for the copy that resets the core side of the handshake, which 4
+       ``clk_reg`` cycles (22 ``clk_core`` cycles) cover

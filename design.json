@@ -1,0 +1,96 @@
+{
+  "top": "scioto_bmc",
+  "files": [
+    "rtl/bmc_reset_sync.sv",
+    "rtl/bmc_sync.sv",
+    "rtl/bmc_clock_gate.sv",
+    "rtl/bmc_hist_ram.sv",
+    "rtl/bmc_profile_ram.sv",
+    "rtl/bmc_csa_tree.sv",
+    "rtl/bmc_fir_lane.sv",
+    "rtl/bmc_sample_input.sv",
+    "rtl/bmc_regressor.sv",
+    "rtl/bmc_coef_bank.sv",
+    "rtl/bmc_weighted_sum.sv",
+    "rtl/bmc_image_filter.sv",
+    "rtl/bmc_capture.sv",
+    "rtl/bmc_correlator.sv",
+    "rtl/bmc_update.sv",
+    "rtl/bmc_cal_control.sv",
+    "rtl/bmc_reg_port.sv",
+    "rtl/bmc_reg_handshake.sv",
+    "rtl/scioto_bmc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "scioto_bmc_tb",
+    "files": [
+      "tb/scioto_bmc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=bursty",
+      "+test=single_tone",
+      "+test=limit",
+      "+test=regmap",
+      "+test=profile",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_handshake",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/scioto_bmc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
