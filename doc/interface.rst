@@ -197,8 +197,9 @@ No read has a side effect.
    * - ``0x001``
      - STATUS
      - read
-     - ``[2:0]`` PHASE, ``[12:8]`` active profile, ``[16 + t]`` LIMIT of term
-       ``t`` at the last update
+     - ``[2:0]`` PHASE, ``[12:8]`` active profile (the profile that the bank
+       was last loaded from; it changes at the edge that ends LOAD),
+       ``[16 + t]`` LIMIT of term ``t`` at the last update
    * - ``0x002``
      - ITERATION
      - read

@@ -326,8 +326,8 @@ that domain is forced open, so that the registers behind it see the reset.
      - Keeps
    * - ``rst_core_n``
      - valid pipeline, calibration state, coefficient bank, CONTROL (freeze
-       0, profile 0, STEP 7), STATUS, ITERATION; starts the profile memory
-       clear
+       0, profile 0, STEP 7), PROFILE_HIGH, STATUS, ITERATION; starts the
+       profile memory clear
      - register handshake (core side), datapath registers
    * - ``rst_reg_n``
      - register port (``clk_reg`` side) and, through its own synchronizer into
@@ -346,7 +346,8 @@ filters as zero and counts as invalid for the residual. The controller then clea
 profile memory in CLEAR (edges ``E0 + 3`` to ``E0 + 258``, one row a cycle),
 loads profile 0 in LOAD (edges ``E0 + 259`` to ``E0 + 268``) and enters CAPTURE
 at edge ``E0 + 269``. A CONTROL write that arrives meanwhile waits and is
-accepted in that CAPTURE. The profile memory writes its rows 0 to 255 at edges
+accepted at the first edge after the controller enters CAPTURE (``E0 + 270``
+at the earliest). The profile memory writes its rows 0 to 255 at edges
 ``E0 + 3`` to ``E0 + 258``.
 
 Minimum reset lengths
