@@ -207,8 +207,8 @@ No read has a side effect.
    * - ``0x003``
      - PROFILE_HIGH
      - read, write
-     - ``TERMS = 4`` only: ``[7:0]`` are bits 39 to 32 of every PROFILE write;
-       reads 0 for ``TERMS`` below 4
+     - ``TERMS = 4`` only: ``[9:0]`` are term 3 (row bits 39 to 30) of every
+       PROFILE write; reads 0 for ``TERMS`` below 4
    * - ``0x040 + 4k + t``
      - COEF
      - read
@@ -218,12 +218,13 @@ No read has a side effect.
      - PROFILE
      - read, write
      - profile memory row ``row`` (0 to 255), row ``8p + k`` is profile ``p``,
-       phase ``k``; term ``t`` in bits ``10t + 9`` to ``10t``; bits above
-       ``10 TERMS - 1`` read 0 and are not stored
+       phase ``k``; term ``t`` (0 to 2) in bits ``10t + 9`` to ``10t``; bits
+       above ``10 TERMS - 1`` and above bit 29 read 0 and are not stored
    * - ``0x200 + row``
      - PROFILE_UPPER
      - read
-     - ``TERMS = 4`` only: bits 39 to 32 of row ``row`` in ``[7:0]``
+     - ``TERMS = 4`` only: term 3 of row ``row`` (row bits 39 to 30) in
+       ``[9:0]``
 
 CONTROL resets to FREEZE 0, PROFILE 0 and STEP 7. The update shifts each
 accumulator right by STEP + 8 bits.
@@ -265,6 +266,15 @@ PROFILE accesses. The table gives the outcome of every combination.
      - WRITEBACK
      - the access waits until write-back ends; a write to a row of the active
        profile then replaces the row just written back
+   * - PROFILE_UPPER read
+     - WRITEBACK, CLEAR, LOAD or UPDATE
+     - as a PROFILE read. Each coefficient comes whole from one access, but a
+       row read as PROFILE and PROFILE_UPPER can mix two iterations unless
+       FREEZE is set
+   * - PROFILE_HIGH read or write
+     - any phase
+     - served at once; it is a plain register, used by the next PROFILE
+       write
    * - PROFILE read or write
      - UPDATE
      - served at once; the write-back that follows overwrites a row of the

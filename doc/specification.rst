@@ -77,7 +77,8 @@ The sample of an invalid group enters the filters as zero:
 Regressors
 ~~~~~~~~~~
 
-The block has ``TERMS`` adaptive terms per phase (2 to 4, built with 3). Term
+The block has ``TERMS`` adaptive terms per phase (2 to 4, built with 4, the
+value whose placed cell count comes nearest the specification's 50,000). Term
 ``t`` of lane ``k`` in group ``n`` uses the regressor below, with
 ``m = 8n + k``.
 
@@ -207,11 +208,16 @@ in the band leaks through the image filter, dominates the residual's sign, and
 can make the loop raise the image power. On such inputs, freeze the loop and
 load a stored profile.
 
-A single tone makes the first-derivative and Hilbert regressors of a phase
-proportional, so the loop cannot separate those terms and drifts along their
-difference. The loop needs an input with at least two tones that are not
-symmetric about a multiple of the group rate (1.125 GHz), or a broadband
-signal, for every term to be observable. Under a single tone the coefficients
+The first-derivative, Hilbert and third-derivative regressors are all odd
+filters, so at one tone each is the same quadrature signal with its own gain.
+A single tone therefore makes them proportional, and two tones still leave
+one combination of the three unseen. The loop cannot separate those terms and
+drifts along the combination it cannot see. With ``TERMS = 4`` the loop needs
+an input with at least three tones, none of them mirror images of another
+about a multiple of the group rate (1.125 GHz), or a broadband signal, for
+every term to be observable. The third derivative's weakest direction is
+about nine times weaker than the weakest one with ``TERMS = 3`` on a flat band
+below 1.125 GHz, so that direction converges more slowly. Under a single tone the coefficients
 stay bounded, because the update holds each term inside its range and keeps its
 common mode, but they do not converge to the mismatch.
 

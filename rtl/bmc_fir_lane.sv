@@ -141,7 +141,7 @@ module bmc_fir_lane #(
       part = index == 0 ? {1'b1, negative, 2'd1, 5'd0} : 9'd0;
     end else begin
       count = 0;
-      // Take the non-adjacent form digits of the sample
+      // Take the non-adjacent form digits
       rest = magnitude;
       for (int position = 0; position < 10; position++) begin
         digit = rest % 2 != 0 ? 2 - (rest % 4) : 0;

@@ -163,6 +163,8 @@ module bmc_weighted_sum #(
     assign rounded = {quotient[13:1], quotient[0] & ~tie};
     assign result = overflow ? {quotient[15], {13{~quotient[15]}}} : rounded;
 
+    // Zero the data at a reset edge too, where ddc_valid falls while b_valid
+    // may still be high.
     always_ff @(posedge clk_core) begin
       ddc_lane <= (b_valid && !core_reset) ? result : 14'd0;
     end
