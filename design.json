@@ -76,7 +76,7 @@
   "model": "model/scioto_bmc_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -382,3 +382,143 @@ below keep a margin above that.
      - 2 cycles in ``clk_reg`` for the port side, and 2 ``clk_core`` cycles
        for the copy that resets the core side of the handshake, which 4
        ``clk_reg`` cycles (22 ``clk_core`` cycles) cover
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Organization
+     - Content
+   * - ``u_hist_0`` to ``u_hist_3``
+     - fakeram_256x128
+     - 256 x 128
+     - regressor history of one term, 8 phases of 16 bits per row
+   * - ``u_hist_res``
+     - fakeram_256x128
+     - 256 x 128
+     - residual history, 8 phases of 16 bits per row
+   * - ``u_profile``
+     - fakeram_256x64
+     - 256 x 64
+     - row ``8p + k`` is profile ``p``, phase ``k``, 40 bits used
+
+``TERMS = 3`` drops ``u_hist_3`` and uses a fakeram7_256x32 for the profile
+memory, and ``TERMS = 2`` also drops ``u_hist_2``. Each SRAM sits behind a
+wrapper, so its macro instance is ``u_ram`` inside the wrapper. The kit's SRAM
+views are abstract and typical only, so every timing, power and IR figure
+that rests on them is an estimate. Each SRAM is taken as 3 mW for the power
+and IR analysis. Their contents are undefined at power-up, which is why the
+calibration control clears the profile memory after every core reset.
+
+The SRAMs have a clock-to-output delay of 218 ps, and setup and hold times of
+50 ps at every corner. With the 10% derate on their typical-only views, a read
+leaves 888.8 - 240 - 25 = 624 ps for wire and logic before the next register,
+and every SRAM input needs about 55 ps of hold, which the layout meets with
+hold buffers near the pins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_reg``
+     - ``scan_en``
+   * - func
+     - 888.8 ps
+     - 5 ns, asynchronous to ``clk_core``
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. Setup is
+signed off at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and FF. The only
+crossing between the clocks is the register handshake, whose request and
+acknowledge pass through two-flop synchronizers while address, data and read
+data stay in registers that the handshake holds stable.
+
+The port budgets leave the following time inside the block, counted from the
+mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside the block
+   * - ``adc_*`` to the P register
+     - 580 ps
+     - 888.8 - 580 - 25 = 284 ps for the input buffer, the wire from the west
+       edge, the zeroing gate and setup
+   * - C register to ``ddc_*``
+     - 400 ps
+     - 888.8 - 400 - 25 = 464 ps for clock to output, the output buffer and
+       the wire to the east edge
+   * - register port, both ways
+     - 2.5 ns
+     - 5 - 2.5 - 0.025 = 2.475 ns
+
+Floorplan
+---------
+
+The outline is a rectangle whose width is 1.6 times its height. It is sized
+at the first synthesis so that cells and macros fill 52% of the core. The
+first full-size synthesis with ``TERMS = 4`` gave 13,442 um2 of cells, and the
+six SRAMs take 7,725 um2, so the core is (13,442 + 7,725) / 0.52 = 40,700 um2,
+about 255 x 160 um. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west edge, south of the SRAM row
+     - ``adc_*`` pins in lane order, ``clk_core`` at the middle of that span,
+       and the port registers in the first rows
+   * - west third
+     - regressor filters
+   * - south band, middle
+     - weighted sum and coefficient bank
+   * - east edge
+     - output stage, ``ddc_*`` pins in lane order
+   * - north-east
+     - image filter
+   * - north edge, middle
+     - two mirrored pairs of regressor history SRAMs (``u_hist_0`` with
+       ``u_hist_1``, ``u_hist_2`` with ``u_hist_3``), each pair facing a 17 um
+       channel that holds its capture, read and accumulator registers, and
+       ``u_hist_res`` mirrored with its pins and channel toward the image
+       filter
+   * - north-west
+     - ``u_profile``, calibration control, update and the register port with
+       its pins
+   * - south edge
+     - ``rst_core_n`` and the scan ports
+
+The SRAM row is 2 x (16.72 + 17 + 16.72) + 16.72 + 17 = 134.6 um wide without
+the profile memory, so it leaves room for the image filter to the east. A
+channel of 17 um holds the 896 capture and read registers of its pair, 16
+accumulator adders and about 280 hold buffers in about 52% of its rows.
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps that also cross the SRAMs to their M4 supply pins, and an M8 and M9
+mesh whose M9 straps are the block's supply pins. Static IR drop must stay
+within the specification's 3% per rail.
+
+Scan
+----
+
+Every flip-flop is replaced by a scan flip-flop after the floorplan, and the
+flip-flops are stitched by location into eight chains that differ in length by
+at most one. The kit's scan flip-flop has only an inverted output, so a chain
+inverts at every stage it passes through. A chain that passes from one clock
+domain to the other does so through a lockup latch, and no chain ends on the
+first stage of a synchronizer. ``scan_en`` is the test enable of every clock
+gate and is distributed by a buffer tree.

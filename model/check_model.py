@@ -219,7 +219,7 @@ def check_filters(check):
 def check_schedule(check):
     group = "schedule"
     groups = 3000
-    result = model.run(np.ones(groups, bool), np.zeros((groups, 8), np.int64), 3)
+    result = model.run(np.ones(groups, bool), np.zeros((groups, 8), np.int64), model.DESIGN_TERMS)
     first = model.FIRST_CAPTURE
     check.expect(group, "first update edges", [u.edge for u in result.updates], [1571, 2884])
     rows = model.capture_groups(first)
@@ -233,7 +233,7 @@ def check_schedule(check):
 
     writes = [model.ControlWrite(edge=2000, freeze=1, profile=3),
               model.ControlWrite(edge=2500, freeze=0, profile=3)]
-    result = model.run(np.ones(4000, bool), np.zeros((4000, 8), np.int64), 3, writes)
+    result = model.run(np.ones(4000, bool), np.zeros((4000, 8), np.int64), model.DESIGN_TERMS, writes)
     check.expect(group, "updates after CONTROL writes", [u.edge for u in result.updates],
                  [1571, 2510 + model.UPDATE_OFFSET])
     check.expect(group, "phases after CONTROL writes",
@@ -248,7 +248,7 @@ def check_output_port(check):
     rng = np.random.default_rng(4)
     data = rng.integers(-2048, 2048, (groups, 8))
     valid = rng.random(groups) > 0.3
-    result = model.run(valid, data, 3)
+    result = model.run(valid, data, model.DESIGN_TERMS)
     check.expect(group, "ddc_data zero when not valid", result.ddc[~valid], 0 * result.ddc[~valid])
     check.expect(group, "zero bank gives 4x", result.ddc[valid], 4 * data[valid])
 
@@ -271,7 +271,7 @@ def check_image_power(check):
     group = "image power"
     groups = scenarios.groups_for(CONVERGENCE_ITERATIONS, tail=1100)
     x = scenarios.workload(groups)
-    result = model.run(np.ones(groups, bool), x, 3)
+    result = model.run(np.ones(groups, bool), x, model.DESIGN_TERMS)
     bank = np.zeros((3, 8), np.int64)
     figures = [source.image_to_signal_db(4 * x[model.FIRST_CAPTURE:], scenarios.WORKLOAD_BINS)]
     print("  iteration  image/signal (dB)  largest |c| per term", flush=True)
@@ -293,7 +293,7 @@ def check_image_power(check):
 
 def long_run(check, label, samples):
     groups = len(samples)
-    result = model.run(np.ones(groups, bool), samples, 3)
+    result = model.run(np.ones(groups, bool), samples, model.DESIGN_TERMS)
     banks = np.array([u.bank for u in result.updates])
     modes = banks.sum(axis=2)
     holds = sum(sum(u.limits) for u in result.updates)
@@ -312,6 +312,7 @@ def long_run(check, label, samples):
 def check_long_single_tone(check):
     groups = scenarios.groups_for(LONG_ITERATIONS)
     long_run(check, "single tone", scenarios.single_tone(groups))
+    long_run(check, "two tones", scenarios.two_tone(groups))
     holds = long_run(check, "single tone beyond range", scenarios.beyond_range(groups))
     check.condition("bounds", "range hold exercised", holds > 0)
 

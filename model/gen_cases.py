@@ -16,7 +16,7 @@ import numpy as np
 import scenarios
 import scioto_bmc_model as model
 
-TERMS = 3
+TERMS = model.DESIGN_TERMS
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 FULL_SCALE_HIGH = 2047

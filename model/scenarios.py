@@ -35,6 +35,12 @@ def single_tone(groups, seed=12):
                               seed=seed)
 
 
+def two_tone(groups, seed=15):
+    bandwidths = source.lane_bandwidths(NOMINAL_BANDWIDTH, WORKLOAD_OFFSETS)
+    return source.multi_tone(groups, WORKLOAD_BINS[1:3], WORKLOAD_AMPLITUDES[1:3], bandwidths,
+                             seed=seed)
+
+
 def beyond_range(groups, seed=13):
     return source.single_tone(groups, LIMIT_BIN, LIMIT_AMPLITUDE, LIMIT_BANDWIDTHS, seed=seed)
 

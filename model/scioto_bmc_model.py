@@ -23,6 +23,7 @@ COEF_MIN = -(1 << (COEF_BITS - 1))
 COEF_MAX = (1 << (COEF_BITS - 1)) - 1
 
 STEP_RESET = 7
+DESIGN_TERMS = 4
 HILBERT_TAPS = {1: 157, 3: 39, 5: 12, 7: 3}
 IMAGE_TAPS = {0: 20, 1: -15, 2: 6, 3: -1}
 

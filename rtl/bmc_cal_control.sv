@@ -46,7 +46,7 @@ module bmc_cal_control #(
   logic [4:0]       active_profile;
   logic [TERMS-1:0] status_limit;
   logic [15:0]      iteration;
-  logic [7:0]       profile_high;
+  logic [9:0]       profile_high;
   logic             control_pending;
   logic             profile_pending;
 
@@ -178,7 +178,7 @@ module bmc_cal_control #(
       active_profile <= 5'd0;
       status_limit <= '0;
       iteration <= 16'd0;
-      profile_high <= 8'd0;
+      profile_high <= 10'd0;
     end else begin
       if (accept_control) begin
         freeze <= command_wdata[0];
@@ -196,7 +196,7 @@ module bmc_cal_control #(
       end
 
       if (TERMS == 4 && immediate && command_write && is_profile_high) begin
-        profile_high <= command_wdata[7:0];
+        profile_high <= command_wdata[9:0];
       end
     end
   end
@@ -229,7 +229,7 @@ module bmc_cal_control #(
   end
 
   if (TERMS == 4) begin : g_port_row_wide
-    assign port_row = {profile_high, command_wdata};
+    assign port_row = {profile_high, command_wdata[29:0]};
   end else begin : g_port_row_narrow
     assign port_row = command_wdata[TERMS*10-1:0];
   end
@@ -279,13 +279,13 @@ module bmc_cal_control #(
       end else if (is_iteration) begin
         service_rdata[15:0] = iteration;
       end else if (is_profile_high) begin
-        service_rdata[7:0] = (TERMS == 4) ? profile_high : 8'd0;
+        service_rdata[9:0] = (TERMS == 4) ? profile_high : 10'd0;
       end else if (is_coef) begin
         service_rdata = coef_word;
       end else if (is_profile) begin
-        service_rdata = read_row[31:0];
+        service_rdata[29:0] = read_row[29:0];
       end else if (is_profile_upper) begin
-        service_rdata[7:0] = (TERMS == 4) ? read_row[39:32] : 8'd0;
+        service_rdata[9:0] = (TERMS == 4) ? read_row[39:30] : 10'd0;
       end
     end
   end

@@ -1,7 +1,7 @@
 // Scioto-BMC top level
 
 module scioto_bmc #(
-  parameter int TERMS = 3
+  parameter int TERMS = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -21,10 +21,10 @@ name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
 
 [[macro]]
-name = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.sv"]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
 
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_256x32 = 3.0
+macro_mw.fakeram_256x64 = 3.0
