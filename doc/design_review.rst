@@ -2,7 +2,9 @@ Scioto-BMC design review
 ========================
 
 The plan was reviewed against the requirements before design work started,
-and a second reading of the plan added cases 11 to 14. Each row gives the
+and a second reading of the plan added cases 11 to 14. The change to
+``TERMS = 4``, made after the first full-size synthesis, was reviewed in the
+same way and added cases 15 to 22. Each row gives the
 failing case as found, the fix that the specification now carries, and the
 test or run that covers it. Runs are named as in the testbench's test plan and
 the flow's run records.
@@ -124,3 +126,64 @@ the flow's run records.
        is acknowledged after the profile load, so no update starts after the
        acknowledge.
      - bench run ``profile``
+   * - 15
+     - With ``TERMS = 4`` three regressors are odd filters, so two tones leave
+       one combination of their coefficients unseen, and the loop drifts
+       along it on an input that the plan called sufficient.
+     - serious
+     - The excitation asks for three tones or a broadband signal, and the
+       specification states the slower convergence of the weakest direction.
+     - model check of a 200-iteration two-tone run (bounded, common mode
+       held); the workload uses five tones
+   * - 16
+     - Four Booth products give the weighted sum a seventh compressor level.
+       With all of it in stage B, stages B and C differ by about 200 ps.
+     - serious
+     - Stage B registers four rows, and stage C keeps the last two 3:2
+       levels before the carry-propagate add.
+     - the stage-balance report on the placed and routed databases
+   * - 17
+     - A 40-bit profile row read as two words splits term 3 between them, so
+       an update between the two reads assembles a value that was never
+       stored.
+     - serious
+     - PROFILE carries terms 0 to 2, and PROFILE_HIGH and PROFILE_UPPER carry
+       term 3 whole. The interface states that a row read in two accesses can
+       mix iterations unless FREEZE is set.
+     - bench run ``regmap``
+   * - 18
+     - PROFILE_HIGH had no reset, so a PROFILE write before any PROFILE_HIGH
+       write stores an unknown term 3.
+     - minor
+     - The core reset clears PROFILE_HIGH.
+     - bench run ``regmap`` (read after reset, write in the first cycle after
+       reset)
+   * - 19
+     - The profile SRAM's orientation and the room of the north-west logic
+       were not stated; unmirrored, its pins face the west edge.
+     - minor
+     - The profile SRAM is mirrored with a gap to the first history SRAM, and
+       the north-west logic has its own region.
+     - floorplan check in CI
+   * - 20
+     - About half of the ADC pins sit beside the SRAM row, so their port
+       registers are 170 to 230 um from the filters, which costs 50 to 90 ps
+       of the 284 ps input budget.
+     - minor
+     - The ADC pins are spread over the west edge south of the SRAM row.
+     - floorplan check in CI; input-path slack at placement
+   * - 21
+     - The outline arithmetic used 688 um2 for the profile SRAM instead of
+       702, and 160 um is not a whole number of rows.
+     - minor
+     - The floorplan script computes the outline from the macros' own sizes
+       and rounds it to whole rows and sites.
+     - floorplan check in CI (utilization and aspect ratio)
+   * - 22
+     - A registered Booth select bit drives its 17 partial-product bits and
+       the negation bit, 17 to 18 loads.
+     - minor
+     - These registers belong to the coefficient path, not to the sample or
+       regressor paths that the fanout limit names. The fanout report lists
+       them apart.
+     - fanout report after cloning
