@@ -303,7 +303,11 @@ def readme(records):
 def main():
     parser = argparse.ArgumentParser(description="Write the Scioto-BMC test vectors")
     parser.add_argument("--only", help="write one case")
+    parser.add_argument("--out", type=pathlib.Path, help="write into this folder instead")
     args = parser.parse_args()
+    global CASES
+    if args.out:
+        CASES = args.out.resolve()
     CASES.mkdir(parents=True, exist_ok=True)
     records = []
     for name, groups, build, description in CASE_DEFINITIONS:

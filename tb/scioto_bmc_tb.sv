@@ -4,13 +4,17 @@
 
 module scioto_bmc_tb;
 
-  localparam int TERMS = 3;
+  localparam int TERMS = 4;
+  localparam int BANK_BITS = 80 * TERMS;
+  localparam int ROW_BITS = 10 * TERMS;
+  localparam int COEFS = 8 * TERMS;
   localparam int MAX_LINES = 65536;
   localparam int MAX_UPDATES = 64;
   localparam int ITERATION_CYCLES = 1313;
   localparam int CLEAR_END = 258;
   localparam int LOAD_END = 268;
   localparam int CAPTURE_START = 269;
+  localparam int COEFS_PER_ITERATION = 24;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   localparam logic [9:0] ADDR_CONTROL = 10'h000;
@@ -22,6 +26,7 @@ module scioto_bmc_tb;
   localparam logic [9:0] ADDR_PROFILE_UPPER = 10'h200;
   localparam logic [31:0] CONTROL_RESET = 32'h0007_0000;
   localparam logic [31:0] ROW_MASK = 32'h3fff_ffff;
+  localparam logic [31:0] HIGH_MASK = 32'h0000_03ff;
 
   // Ports of the block
   logic clk_core = 1'b0;
@@ -111,9 +116,9 @@ module scioto_bmc_tb;
   logic [115:0] expect_mem [MAX_LINES];
   logic [35:0] info_mem [8];
   logic [35:0] update_mem [MAX_UPDATES];
-  logic [243:0] coef_mem [MAX_UPDATES];
+  logic [BANK_BITS+3:0] coef_mem [MAX_UPDATES];
   longint update_edge [MAX_UPDATES + 1];
-  logic [239:0] coef_row [MAX_UPDATES + 1];
+  logic [BANK_BITS-1:0] coef_row [MAX_UPDATES + 1];
 
   // Sample stream state
   longint e0 = 0;
@@ -137,7 +142,7 @@ module scioto_bmc_tb;
   localparam int SCHEDULE_SIZE = 128;
   longint schedule_from [SCHEDULE_SIZE];
   bit schedule_known [SCHEDULE_SIZE];
-  logic [239:0] schedule_bank [SCHEDULE_SIZE];
+  logic [BANK_BITS-1:0] schedule_bank [SCHEDULE_SIZE];
   int schedule_count = 0;
 
   // Counters
@@ -175,26 +180,38 @@ module scioto_bmc_tb;
   bit change_visible [MAX_UPDATES + 1];
 
   // Pack and unpack coefficients
-  function automatic int coef_of(input logic [239:0] bank, input int term, input int phase);
+  function automatic int coef_of(input logic [BANK_BITS-1:0] bank, input int term, input int phase);
     return int'($signed(bank[(term * 8 + phase) * 10 +: 10]));
   endfunction
 
-  function automatic logic [239:0] bank_from_rows(input logic [31:0] rows [8]);
-    logic [239:0] bank = '0;
+  function automatic logic [BANK_BITS-1:0] bank_from_rows(input logic [ROW_BITS-1:0] rows [8]);
+    logic [BANK_BITS-1:0] bank = '0;
     for (int phase = 0; phase < 8; phase++)
       for (int term = 0; term < TERMS; term++)
         bank[(term * 8 + phase) * 10 +: 10] = rows[phase][term * 10 +: 10];
     return bank;
   endfunction
 
-  function automatic logic [31:0] row_from_bank(input logic [239:0] bank, input int phase);
-    logic [31:0] row = '0;
+  function automatic logic [ROW_BITS-1:0] row_from_bank(input logic [BANK_BITS-1:0] bank, input int phase);
+    logic [ROW_BITS-1:0] row = '0;
     for (int term = 0; term < TERMS; term++)
       row[term * 10 +: 10] = bank[(term * 8 + phase) * 10 +: 10];
     return row;
   endfunction
 
-  function automatic int term_sum(input logic [239:0] bank, input int term);
+  function automatic logic [ROW_BITS-1:0] row_of(input logic [31:0] high, input logic [31:0] word);
+    return {high[9:0], word[29:0]};
+  endfunction
+
+  function automatic logic [31:0] low_word(input logic [ROW_BITS-1:0] row);
+    return {2'b0, row[29:0]};
+  endfunction
+
+  function automatic logic [31:0] upper_word(input logic [ROW_BITS-1:0] row);
+    return {22'b0, row[39:30]};
+  endfunction
+
+  function automatic int term_sum(input logic [BANK_BITS-1:0] bank, input int term);
     int sum = 0;
     for (int phase = 0; phase < 8; phase++) sum += coef_of(bank, term, phase);
     return sum;
@@ -214,7 +231,7 @@ module scioto_bmc_tb;
   endfunction
 
   // Predict the output of one group from the driven samples
-  function automatic void predict(input longint group, input logic [239:0] bank, input bit count,
+  function automatic void predict(input longint group, input logic [BANK_BITS-1:0] bank, input bit count,
                                   output logic valid, output logic [111:0] data);
     int x [24];
     for (int slot = 0; slot < 3; slot++) begin
@@ -234,9 +251,12 @@ module scioto_bmc_tb;
         longint h = 157 * (x[m - 1] - x[m + 1]) + 39 * (x[m - 3] - x[m + 3])
                   + 12 * (x[m - 5] - x[m + 5]) + 3 * (x[m - 7] - x[m + 7]);
         longint r2 = rne(h, 6, count, 1'b1);
-        longint sum = (longint'(x[m]) <<< 14) + coef_of(bank, 0, lane) * r0
-                    + coef_of(bank, 1, lane) * r1 + coef_of(bank, 2, lane) * r2;
-        longint y = rne(sum, 12, count, 1'b0);
+        longint r3 = 2 * (x[m + 2] - 2 * x[m + 1] + 2 * x[m - 1] - x[m - 2]);
+        longint regressor [4] = '{r0, r1, r2, r3};
+        longint sum = longint'(x[m]) <<< 14;
+        longint y;
+        for (int term = 0; term < TERMS; term++) sum += coef_of(bank, term, lane) * regressor[term];
+        y = rne(sum, 12, count, 1'b0);
         if (y > 8191) begin
           y = 8191;
           if (count) saturations++;
@@ -251,7 +271,7 @@ module scioto_bmc_tb;
   endfunction
 
   // Keep the bank in use per group
-  function automatic void schedule_add(input longint from_group, input bit known, input logic [239:0] bank);
+  function automatic void schedule_add(input longint from_group, input bit known, input logic [BANK_BITS-1:0] bank);
     while (schedule_count > 0 && schedule_from[schedule_count - 1] >= from_group) schedule_count--;
     if (schedule_count == SCHEDULE_SIZE) begin
       for (int index = 1; index < SCHEDULE_SIZE; index++) begin
@@ -267,7 +287,7 @@ module scioto_bmc_tb;
     schedule_count++;
   endfunction
 
-  function automatic bit schedule_lookup(input longint group, output logic [239:0] bank);
+  function automatic bit schedule_lookup(input longint group, output logic [BANK_BITS-1:0] bank);
     bank = '0;
     for (int index = schedule_count - 1; index >= 0; index--) begin
       if (schedule_from[index] <= group) begin
@@ -349,7 +369,7 @@ module scioto_bmc_tb;
     end
     for (int index = 0; index <= case_j; index++) begin
       update_mem[index] = {4'hf, 32'h0};
-      coef_mem[index] = {4'hf, 240'h0};
+      coef_mem[index] = {4'hf, BANK_BITS'(0)};
     end
     $readmemh({folder, "stim.hex"}, stim_mem);
     $readmemh({folder, "expect.hex"}, expect_mem);
@@ -361,9 +381,9 @@ module scioto_bmc_tb;
       fail($sformatf("%s: stim.hex does not have %0d lines", name, case_n));
     if (expect_mem[case_n - 1][115:113] != 3'b000 || expect_mem[case_n][115:113] != 3'b111)
       fail($sformatf("%s: expect.hex does not have %0d lines", name, case_n));
-    if (case_j > 0 && (update_mem[case_j - 1][35:32] != 4'h0 || coef_mem[case_j - 1][243:240] != 4'h0))
+    if (case_j > 0 && (update_mem[case_j - 1][35:32] != 4'h0 || coef_mem[case_j - 1][BANK_BITS+3:BANK_BITS] != 4'h0))
       fail($sformatf("%s: updates.hex or coef.hex has fewer than %0d lines", name, case_j));
-    if (update_mem[case_j][35:32] != 4'hf || coef_mem[case_j][243:240] != 4'hf)
+    if (update_mem[case_j][35:32] != 4'hf || coef_mem[case_j][BANK_BITS+3:BANK_BITS] != 4'hf)
       fail($sformatf("%s: updates.hex or coef.hex has more than %0d lines", name, case_j));
 
     // Check the vectors against the calibration timing and the zero-sum update
@@ -371,7 +391,7 @@ module scioto_bmc_tb;
     coef_row[0] = '0;
     for (int index = 1; index <= case_j; index++) begin
       update_edge[index] = longint'(update_mem[index - 1][31:0]);
-      coef_row[index] = coef_mem[index - 1][239:0];
+      coef_row[index] = coef_mem[index - 1][BANK_BITS-1:0];
       if (update_edge[index] != 1571 + longint'(ITERATION_CYCLES) * (index - 1))
         fail($sformatf("%s: update %0d at edge B+%0d, the calibration timing gives B+%0d", name, index,
                        update_edge[index], 1571 + ITERATION_CYCLES * (index - 1)));
@@ -420,7 +440,7 @@ module scioto_bmc_tb;
     logic got_valid = ddc_valid;
     logic [111:0] got_data = ddc_data;
     logic [115:0] line;
-    logic [239:0] bank;
+    logic [BANK_BITS-1:0] bank;
     logic own_valid;
     logic [111:0] own_data;
     bit own_known;
@@ -776,7 +796,7 @@ module scioto_bmc_tb;
   endfunction
 
   // Read all coefficients and compare with a bank
-  task automatic expect_bank(input logic [239:0] bank, input string what);
+  task automatic expect_bank(input logic [BANK_BITS-1:0] bank, input string what);
     logic [31:0] data;
     for (int phase = 0; phase < 8; phase++) begin
       for (int term = 0; term < TERMS; term++) begin
@@ -789,7 +809,7 @@ module scioto_bmc_tb;
     end
   endtask
 
-  task automatic read_bank(output logic [239:0] bank);
+  task automatic read_bank(output logic [BANK_BITS-1:0] bank);
     logic [31:0] data;
     bank = '0;
     for (int phase = 0; phase < 8; phase++) begin
@@ -801,12 +821,24 @@ module scioto_bmc_tb;
     end
   endtask
 
-  task automatic read_profile(input int profile, output logic [31:0] rows [8]);
-    for (int phase = 0; phase < 8; phase++) reg_read(ADDR_PROFILE + 10'(profile * 8 + phase), rows[phase]);
+  // Read the PROFILE or the PROFILE_UPPER half of every row of a profile
+  task automatic read_profile(input int profile, input bit upper, output logic [ROW_BITS-1:0] rows [8]);
+    logic [31:0] data;
+    for (int phase = 0; phase < 8; phase++) begin
+      logic [9:0] row = 10'(profile * 8 + phase);
+      reg_read((upper ? ADDR_PROFILE_UPPER : ADDR_PROFILE) + row, data);
+      if (!upper && (data & ~ROW_MASK) != '0) fail($sformatf("PROFILE row %0d reads %h, bits above 29 set", row, data));
+      if (upper && (data & ~HIGH_MASK) != '0) fail($sformatf("PROFILE_UPPER row %0d reads %h, bits above 9 set", row, data));
+      rows[phase] = upper ? row_of(data, 32'h0) : row_of(32'h0, data);
+    end
   endtask
 
-  task automatic write_profile(input int profile, input logic [31:0] rows [8]);
-    for (int phase = 0; phase < 8; phase++) reg_write_word(ADDR_PROFILE + 10'(profile * 8 + phase), rows[phase]);
+  // Write each row as PROFILE_HIGH then PROFILE, with junk above the stored bits
+  task automatic write_profile(input int profile, input logic [ROW_BITS-1:0] rows [8]);
+    for (int phase = 0; phase < 8; phase++) begin
+      reg_write_word(ADDR_PROFILE_HIGH, (random_word() & ~HIGH_MASK) | upper_word(rows[phase]));
+      reg_write_word(ADDR_PROFILE + 10'(profile * 8 + phase), (random_word() & ~ROW_MASK) | low_word(rows[phase]));
+    end
   endtask
 
   task automatic expect_status(input int phase, input int profile, input string what);
@@ -832,7 +864,7 @@ module scioto_bmc_tb;
   int snapshot_checked [4];
   int common_mode [4];
   int epoch_reads [MAX_UPDATES + 1];
-  logic [23:0] coef_seen [MAX_UPDATES + 1];
+  logic [COEFS-1:0] coef_seen [MAX_UPDATES + 1];
 
   function automatic void check_vector_read(input logic [9:0] address, input logic [31:0] data,
                                             input longint from_edge, input longint to_edge);
@@ -909,7 +941,7 @@ module scioto_bmc_tb;
     bit acked;
     int run;
     while (reader_on) begin
-      if (slot < 24) address = coef_address(slot / 8, slot % 8);
+      if (slot < COEFS) address = coef_address(slot / 8, slot % 8);
       else if (round[0]) address = ADDR_ITERATION;
       else address = ADDR_STATUS;
       reader_busy = 1'b1;
@@ -917,7 +949,11 @@ module scioto_bmc_tb;
       reg_transfer(1'b0, address, 32'h0, data, acked);
       if (acked && run == generation) check_vector_read(address, data, raise_edge, done_edge);
       reader_busy = 1'b0;
-      slot = (slot + 1) % 25;
+
+      // Repeat a read that straddles a bank replacement, so that no coefficient is skipped in both iterations
+      if (acked && run == generation && stream_base >= 0 && vector_epoch(raise_edge - 1) != vector_epoch(done_edge))
+        continue;
+      slot = (slot + 1) % (COEFS + 1);
       if (slot == 0) round++;
     end
   endtask
@@ -942,6 +978,7 @@ module scioto_bmc_tb;
   // Replay one vector case
   task automatic run_vector_case(input string name, input bit figures);
     longint measured [MAX_UPDATES + 1];
+    bit full_window [MAX_UPDATES + 1];
     int iteration_figure = 0;
     int pairs = 0;
     load_case(name);
@@ -967,12 +1004,18 @@ module scioto_bmc_tb;
     note($sformatf("%s: stream done, %0d groups compared", name, vector_groups));
     if (vector_groups != case_n) fail($sformatf("%s: compared %0d of %0d groups", name, vector_groups, case_n));
 
-    // Require a full read-back in every iteration
+    // Require 24 coefficients in every iteration and all of them in every two
+    // An iteration has room for about 25 reads, which cannot cover all 32 coefficients.
     for (int epoch = 0; epoch <= case_j; epoch++) begin
       longint window_end = epoch < case_j ? stream_base + update_edge[epoch + 1] : stream_base + case_n;
       longint window_start = epoch > 0 ? stream_base + update_edge[epoch] : stream_base;
-      if (window_end - window_start >= ITERATION_CYCLES && coef_seen[epoch] != '1)
-        fail($sformatf("%s: coefficients %h not read back after update %0d", name, ~coef_seen[epoch], epoch));
+      full_window[epoch] = window_end - window_start >= ITERATION_CYCLES;
+      if (full_window[epoch] && $countones(coef_seen[epoch]) < COEFS_PER_ITERATION)
+        fail($sformatf("%s: only %0d coefficients read back after update %0d", name, $countones(coef_seen[epoch]), epoch));
+      if (epoch > 0 && full_window[epoch] && full_window[epoch - 1] && (coef_seen[epoch] | coef_seen[epoch - 1]) != '1)
+        fail($sformatf("%s: coefficients %h not read back after update %0d or %0d", name,
+                       ~(coef_seen[epoch] | coef_seen[epoch - 1]), epoch - 1, epoch));
+      if (full_window[epoch]) note($sformatf("%s: %0d coefficients read back after update %0d", name, $countones(coef_seen[epoch]), epoch));
     end
 
     if (common_mode_checks == 0) fail($sformatf("%s: no complete term read back for a common-mode check", name));
@@ -1038,28 +1081,26 @@ module scioto_bmc_tb;
     $finish;
   endtask
 
-  // Profile rows with random in-range coefficients and junk above the stored bits
-  function automatic void random_rows(output logic [31:0] rows [8], input int span);
+  // Profile rows with random in-range coefficients
+  function automatic void random_rows(output logic [ROW_BITS-1:0] rows [8], input int span);
     for (int phase = 0; phase < 8; phase++) begin
-      rows[phase] = random_word() & ~ROW_MASK;
+      rows[phase] = '0;
       for (int term = 0; term < TERMS; term++)
         rows[phase][term * 10 +: 10] = 10'(random_range(-span, span));
     end
-  endfunction
-
-  function automatic logic [239:0] masked_bank(input logic [31:0] rows [8]);
-    logic [31:0] masked [8];
-    for (int phase = 0; phase < 8; phase++) masked[phase] = rows[phase] & ROW_MASK;
-    return bank_from_rows(masked);
   endfunction
 
   function automatic logic [31:0] control_word(input bit freeze, input int profile, input int step);
     return {12'h0, 4'(step), 3'h0, 5'(profile), 7'h0, freeze};
   endfunction
 
-  task automatic expect_profile(input int profile, input logic [31:0] rows [8], input string what);
-    for (int phase = 0; phase < 8; phase++)
-      expect_read(ADDR_PROFILE + 10'(profile * 8 + phase), rows[phase] & ROW_MASK, what);
+  task automatic expect_row(input int row, input logic [ROW_BITS-1:0] value, input string what);
+    expect_read(ADDR_PROFILE + 10'(row), low_word(value), what);
+    expect_read(ADDR_PROFILE_UPPER + 10'(row), upper_word(value), what);
+  endtask
+
+  task automatic expect_profile(input int profile, input logic [ROW_BITS-1:0] rows [8], input string what);
+    for (int phase = 0; phase < 8; phase++) expect_row(profile * 8 + phase, rows[phase], what);
   endtask
 
   // Write CONTROL and take the bank as unknown until the acknowledge
@@ -1072,34 +1113,39 @@ module scioto_bmc_tb;
     reg_transfer(1'b1, ADDR_CONTROL, value, unused, acked, -1, raise_now);
   endtask
 
-  function automatic void bank_known_from_ack(input logic [239:0] bank);
+  function automatic void bank_known_from_ack(input logic [BANK_BITS-1:0] bank);
     schedule_add(done_edge - 3, 1'b1, bank);
   endfunction
 
   // Register map, profile memory and its conflicts
   task automatic run_regmap();
     logic [31:0] data;
-    logic [31:0] rows [8];
+    logic [ROW_BITS-1:0] rows [8];
     logic [31:0] pattern [256];
+    logic [31:0] upper [256];
+    logic [31:0] high = 32'h0;
     logic [31:0] value_a = 32'hc5a3_96e1;
     logic [31:0] value_b = 32'h7b1d_2c4f;
     logic [31:0] value_c = 32'h4e6f_0a93;
     logic [31:0] value_d = 32'hf09c_53b7;
+    logic [31:0] high_patterns [4] = '{32'hffff_ffff, 32'haaaa_a955, 32'h5555_56aa, 32'h0000_0200};
     logic [9:0] unmapped [12] = '{10'h004, 10'h005, 10'h011, 10'h03f, 10'h060, 10'h07f,
-                                  10'h0a5, 10'h0ff, 10'h200, 10'h2ff, 10'h300, 10'h3ff};
+                                  10'h0a5, 10'h0ff, 10'h300, 10'h35a, 10'h3c0, 10'h3ff};
+    logic [9:0] upper_rows [3] = '{10'd0, 10'd4, 10'd255};
     logic [31:0] first_read;
     longint s0;
     bit acked;
 
-    // PROFILE write raised as the core leaves reset waits for the clear
+    // PROFILE write raised as the core leaves reset waits for the clear and load
     power_up(1'b0);
     reg_transfer(1'b1, ADDR_PROFILE + 10'd255, value_a, data, acked);
-    if (done_edge <= e0 + CLEAR_END)
-      fail($sformatf("PROFILE write acknowledged at E0+%0d, before the clear ends", done_edge - e0));
+    if (done_edge <= e0 + LOAD_END)
+      fail($sformatf("PROFILE write acknowledged at E0+%0d, before the clear and load end", done_edge - e0));
     if (done_edge > e0 + 3 + 300 + 40)
       fail($sformatf("PROFILE write acknowledged at E0+%0d, beyond 300 cycles", done_edge - e0));
     expect_read(ADDR_PROFILE + 10'd255, value_a & ROW_MASK, "write during clear");
-    expect_read(ADDR_PROFILE + 10'd254, 32'h0, "cleared row");
+    expect_read(ADDR_PROFILE_UPPER + 10'd255, 32'h0, "term 3 of a write with PROFILE_HIGH at its reset value");
+    expect_row(254, '0, "cleared row");
     note("regmap: clear and first access done");
 
     // Reset values
@@ -1109,7 +1155,7 @@ module scioto_bmc_tb;
     if (data[2:0] !== 3'd3 || data[12:8] !== 5'd0 || data[16 +: TERMS] !== '0)
       fail($sformatf("STATUS %h after reset, expected CAPTURE, profile 0, no limit", data));
     expect_iteration(0, "ITERATION after reset");
-    expect_read(ADDR_PROFILE_HIGH, 32'h0, "PROFILE_HIGH");
+    expect_read(ADDR_PROFILE_HIGH, 32'h0, "PROFILE_HIGH reset value");
     for (int address = 0; address < 32; address++) begin
       expect_read(ADDR_COEF + 10'(address), 32'h0, "COEF after reset");
       coef_checks++;
@@ -1125,80 +1171,113 @@ module scioto_bmc_tb;
     end
     note("regmap: reset values and unmapped reads done");
 
-    // Writes to unmapped addresses and PROFILE_HIGH are ignored
-    reg_write_word(ADDR_PROFILE_HIGH, 32'hffff_ffff);
-    expect_read(ADDR_PROFILE_HIGH, 32'h0, "PROFILE_HIGH after a write");
+    // Writes to unmapped addresses and to PROFILE_UPPER are ignored
     foreach (unmapped[index]) reg_write_word(unmapped[index], 32'hffff_ffff);
-    reg_write_word(10'h204, 32'hffff_ffff);
+    foreach (upper_rows[index]) reg_write_word(ADDR_PROFILE_UPPER + upper_rows[index], 32'hffff_ffff);
     foreach (unmapped[index]) expect_read(unmapped[index], 32'h0, "unmapped address after a write");
+    expect_read(ADDR_PROFILE_HIGH, 32'h0, "PROFILE_HIGH after unmapped writes");
     expect_read(ADDR_CONTROL, CONTROL_RESET, "CONTROL after unmapped writes");
-    expect_read(ADDR_PROFILE + 10'd255, value_a & ROW_MASK, "row 255 after unmapped writes");
-    expect_read(ADDR_PROFILE + 10'd4, 32'h0, "row 4 after unmapped writes");
+    expect_row(255, row_of(32'h0, value_a), "row 255 after writes to PROFILE_UPPER");
+    expect_row(4, '0, "row 4 after writes to PROFILE_UPPER");
+    expect_row(0, '0, "row 0 after writes to PROFILE_UPPER");
     expect_read(ADDR_PROFILE + 10'd127, 32'h0, "row 127 after unmapped writes");
+
+    // PROFILE_HIGH keeps its ten bits
+    foreach (high_patterns[index]) begin
+      reg_write_word(ADDR_PROFILE_HIGH, high_patterns[index]);
+      expect_read(ADDR_PROFILE_HIGH, high_patterns[index] & HIGH_MASK, "PROFILE_HIGH after a write");
+    end
+    expect_read(ADDR_PROFILE_UPPER + 10'd255, 32'h0, "PROFILE_UPPER after PROFILE_HIGH writes");
 
     // CONTROL fields, freeze and load of profile 31
     reg_write_word(ADDR_CONTROL, 32'hffff_ffff);
     expect_read(ADDR_CONTROL, 32'h000f_1f01, "CONTROL fields");
     expect_status(0, 31, "frozen on profile 31");
-    for (int phase = 0; phase < 8; phase++) rows[phase] = phase == 7 ? value_a : 32'h0;
-    expect_bank(masked_bank(rows), "load of profile 31");
-    note("regmap: CONTROL and load done");
+    for (int phase = 0; phase < 8; phase++) rows[phase] = phase == 7 ? row_of(32'h0, value_a) : '0;
+    expect_bank(bank_from_rows(rows), "load of profile 31");
+    expect_read(ADDR_PROFILE_HIGH, 32'h200, "PROFILE_HIGH after a load");
+    note("regmap: CONTROL, PROFILE_HIGH and load done");
 
     // Reads have no side effects
     foreach (unmapped[index]) begin
       logic [9:0] address;
-      case (index % 6)
+      case (index % 7)
         0: address = ADDR_CONTROL;
         1: address = ADDR_STATUS;
         2: address = ADDR_ITERATION;
         3: address = coef_address(1, 7);
         4: address = ADDR_PROFILE + 10'd255;
-        default: address = ADDR_PROFILE_HIGH;
+        5: address = ADDR_PROFILE_HIGH;
+        default: address = ADDR_PROFILE_UPPER + 10'd255;
       endcase
       reg_read(address, first_read);
       expect_read(address, first_read, "repeated read");
     end
 
-    // Profile memory, every row
+    // Profile memory, every row, reusing PROFILE_HIGH for every fourth row
     for (int row = 0; row < 256; row++) begin
+      if (row % 4 != 3) begin
+        high = random_word();
+        reg_write_word(ADDR_PROFILE_HIGH, high);
+      end
       pattern[row] = random_word();
+      upper[row] = high & HIGH_MASK;
       reg_write_word(ADDR_PROFILE + 10'(row), pattern[row]);
+      if (row % 32 == 31) expect_read(ADDR_PROFILE_HIGH, high & HIGH_MASK, "PROFILE_HIGH after PROFILE writes");
     end
     for (int row = 0; row < 256; row++) begin
       expect_read(ADDR_PROFILE + 10'(row), pattern[row] & ROW_MASK, "profile memory");
-      expect_read(ADDR_PROFILE_UPPER + 10'(row), 32'h0, "PROFILE_UPPER");
+      expect_read(ADDR_PROFILE_UPPER + 10'(row), upper[row], "PROFILE_UPPER");
     end
     note("regmap: profile memory done");
 
     // Load of another profile while frozen
     reg_write_word(ADDR_CONTROL, control_word(1'b1, 9, 3));
     expect_status(0, 9, "frozen on profile 9");
-    for (int phase = 0; phase < 8; phase++) rows[phase] = pattern[72 + phase];
-    expect_bank(masked_bank(rows), "load of profile 9");
+    for (int phase = 0; phase < 8; phase++) rows[phase] = row_of(upper[72 + phase], pattern[72 + phase]);
+    expect_bank(bank_from_rows(rows), "load of profile 9");
     expect_read(ADDR_CONTROL, control_word(1'b1, 9, 3), "CONTROL after load");
 
     // PROFILE read raised as the core leaves reset returns the cleared row
+    reg_write_word(ADDR_PROFILE_HIGH, value_d);
+    expect_read(ADDR_PROFILE_HIGH, value_d & HIGH_MASK, "PROFILE_HIGH before a core reset");
     core_reset_pulse(10, 1'b0, 150);
     reg_transfer(1'b0, ADDR_PROFILE + 10'd255, 32'h0, data, acked);
     if (data !== 32'h0) fail($sformatf("PROFILE read during the clear returns %h", data));
-    if (done_edge <= e0 + CLEAR_END)
-      fail($sformatf("PROFILE read acknowledged at E0+%0d, before the clear ends", done_edge - e0));
+    if (done_edge <= e0 + LOAD_END)
+      fail($sformatf("PROFILE read acknowledged at E0+%0d, before the clear and load end", done_edge - e0));
+    expect_read(ADDR_PROFILE_UPPER + 10'd255, 32'h0, "PROFILE_UPPER after the clear");
+    expect_read(ADDR_PROFILE_HIGH, 32'h0, "PROFILE_HIGH after core reset");
     expect_read(ADDR_CONTROL, CONTROL_RESET, "CONTROL after core reset");
     expect_bank('0, "bank after core reset");
     note("regmap: read during clear done");
 
-    // PROFILE write meeting the load lands after it
+    // PROFILE write raised as the core leaves reset takes term 3 from the cleared PROFILE_HIGH
+    reg_write_word(ADDR_PROFILE_HIGH, value_c);
+    expect_read(ADDR_PROFILE_HIGH, value_c & HIGH_MASK, "PROFILE_HIGH before a core reset");
     core_reset_pulse(10, 1'b0, 150);
+    reg_transfer(1'b1, ADDR_PROFILE + 10'd250, value_d, data, acked);
+    if (done_edge <= e0 + LOAD_END)
+      fail($sformatf("PROFILE write acknowledged at E0+%0d, before the clear and load end", done_edge - e0));
+    expect_row(250, row_of(32'h0, value_d), "write in the first cycle after a core reset");
+    expect_read(ADDR_PROFILE_HIGH, 32'h0, "PROFILE_HIGH after core reset");
+    note("regmap: write during clear done");
+
+    // PROFILE_HIGH is served in the clear, and a PROFILE write meeting the load lands after it
+    core_reset_pulse(10, 1'b0, 150);
+    reg_transfer(1'b1, ADDR_PROFILE_HIGH, value_b, data, acked);
+    if (done_edge > e0 + CLEAR_END)
+      fail($sformatf("PROFILE_HIGH write acknowledged at E0+%0d, after the clear", done_edge - e0));
     wait_edge(e0 + 259);
     reg_transfer(1'b1, ADDR_PROFILE + 10'd3, value_b, data, acked, -1, 1'b1);
+    expect_row(3, row_of(value_b, value_b), "write during load");
     expect_bank('0, "load of profile 0 next to a PROFILE write");
-    expect_read(ADDR_PROFILE + 10'd3, value_b & ROW_MASK, "write during load");
     note("regmap: write during load done");
 
     // The next write-back overwrites a row of the active profile
     s0 = e0 + CAPTURE_START;
     wait_edge(s0 + 1313 + 20);
-    expect_read(ADDR_PROFILE + 10'd3, 32'h0, "row 3 after write-back");
+    expect_row(3, '0, "row 3 after write-back");
     expect_iteration(1, "ITERATION after the first update");
 
     // PROFILE write meeting write-back lands after it
@@ -1206,8 +1285,9 @@ module scioto_bmc_tb;
     reg_transfer(1'b1, ADDR_PROFILE + 10'd7, value_c, data, acked, -1, 1'b1);
     if (done_edge <= s0 + 2 * 1313 - 1)
       fail($sformatf("PROFILE write acknowledged at s+%0d, before write-back ends", done_edge - s0));
-    expect_read(ADDR_PROFILE + 10'd7, value_c & ROW_MASK, "write during write-back");
+    expect_row(7, row_of(value_b, value_c), "write during write-back");
     expect_read(coef_address(2, 7), 32'h0, "bank after a write to the active profile");
+    expect_read(coef_address(3, 7), 32'h0, "bank after a write to the active profile");
 
     // PROFILE read meeting write-back returns the written-back row
     wait_edge(s0 + 2 * 1313 + 1303);
@@ -1215,42 +1295,51 @@ module scioto_bmc_tb;
     if (data !== 32'h0) fail($sformatf("PROFILE read during write-back returns %h, the written-back row is 0", data));
     if (done_edge <= s0 + 3 * 1313 - 1)
       fail($sformatf("PROFILE read acknowledged at s+%0d, before write-back ends", done_edge - s0));
+
+    // PROFILE_UPPER read meeting write-back returns the written-back row
+    reg_write_word(ADDR_PROFILE + 10'd7, value_c);
+    expect_read(ADDR_PROFILE_UPPER + 10'd7, value_b & HIGH_MASK, "row 7 written again");
+    wait_edge(s0 + 3 * 1313 + 1303);
+    reg_transfer(1'b0, ADDR_PROFILE_UPPER + 10'd7, 32'h0, data, acked, -1, 1'b1);
+    if (data !== 32'h0) fail($sformatf("PROFILE_UPPER read during write-back returns %h, the written-back row is 0", data));
+    if (done_edge <= s0 + 4 * 1313 - 1)
+      fail($sformatf("PROFILE_UPPER read acknowledged at s+%0d, before write-back ends", done_edge - s0));
     note("regmap: write-back conflicts done");
 
     // CONTROL reloads a row written by the host
+    reg_write_word(ADDR_PROFILE_HIGH, value_a);
     reg_write_word(ADDR_PROFILE + 10'd2, value_d);
     reg_write_word(ADDR_CONTROL, control_word(1'b1, 0, 7));
-    for (int phase = 0; phase < 8; phase++) rows[phase] = phase == 2 ? value_d : 32'h0;
-    expect_bank(masked_bank(rows), "reload of profile 0");
+    for (int phase = 0; phase < 8; phase++) rows[phase] = phase == 2 ? row_of(value_a, value_d) : '0;
+    expect_bank(bank_from_rows(rows), "reload of profile 0");
     expect_status(0, 0, "frozen on profile 0");
-    expect_iteration(3, "ITERATION after three updates");
+    expect_iteration(4, "ITERATION after four updates");
   endtask
 
   // Profile change and freeze in mid-iteration
   task automatic run_profile();
-    logic [31:0] rows5 [8];
-    logic [31:0] rows6 [8];
-    logic [31:0] rows [8];
+    logic [ROW_BITS-1:0] rows5 [8];
+    logic [ROW_BITS-1:0] rows6 [8];
+    logic [ROW_BITS-1:0] rows [8];
     logic [31:0] data;
-    logic [239:0] bank5;
-    logic [239:0] bank6;
-    logic [239:0] bank;
+    logic [BANK_BITS-1:0] bank5;
+    logic [BANK_BITS-1:0] bank6;
+    logic [BANK_BITS-1:0] bank;
     longint s0;
     longint control_edge;
     int compared;
     bit acked;
-    logic [31:0] zero_rows [8] = '{default: 32'h0};
+    logic [ROW_BITS-1:0] zero_rows [8] = '{default: '0};
 
     load_case("workload");
     random_rows(rows5, 60);
     random_rows(rows6, 60);
-    bank5 = masked_bank(rows5);
-    bank6 = masked_bank(rows6);
+    bank5 = bank_from_rows(rows5);
+    bank6 = bank_from_rows(rows6);
 
     // Abandon in CORRELATE and freeze on profile 5
     power_up(1'b0, 1'b1, 1'b1);
     write_profile(5, rows5);
-    write_profile(6, rows6);
     s0 = e0 + CAPTURE_START;
     wait_edge(s0 + 1150);
     write_control(control_word(1'b1, 5, 7));
@@ -1273,6 +1362,8 @@ module scioto_bmc_tb;
     note("profile: freeze held");
 
     // A change while frozen loads the new profile
+    write_profile(6, rows6);
+    expect_profile(6, rows6, "profile 6 while frozen");
     write_control(control_word(1'b1, 6, 7));
     bank_known_from_ack(bank6);
     expect_bank(bank6, "bank after the change to profile 6");
@@ -1297,16 +1388,18 @@ module scioto_bmc_tb;
     if (compared < 12) fail($sformatf("only %0d coefficients read before the first update", compared));
 
     // Each update keeps the common mode and is written back to profile 6
+    // Read back one half of the rows per update, because both halves and eight coefficients do not fit in one iteration.
     for (int count = 1; count <= TERMS; count++) begin
+      bit upper = count > 3;
       int polls = 0;
       do begin
         reg_read(ADDR_ITERATION, data);
         polls++;
       end while (data[15:0] < 16'(count) && polls < 100);
       if (data[15:0] !== 16'(count)) fail($sformatf("ITERATION %0d, waiting for %0d", data[15:0], count));
-      read_profile(6, rows);
+      read_profile(6, upper, rows);
       bank = bank_from_rows(rows);
-      for (int term = 0; term < TERMS; term++) begin
+      for (int term = upper ? 3 : 0; term < (upper ? TERMS : 3); term++) begin
         common_mode_checks++;
         if (term_sum(bank, term) != term_sum(bank6, term))
           fail($sformatf("profile 6 term %0d sums to %0d after update %0d, it started at %0d", term,
@@ -1333,6 +1426,7 @@ module scioto_bmc_tb;
       vector_cut = s0 + 1320;
       schedule_add(s0 + 1320, 1'b0, '0);
       reg_transfer(1'b1, ADDR_CONTROL, control_word(1'b1, 5, 7), data, acked, -1, 1'b1);
+      control_edge = done_edge;
       if (done_edge < s0 + 1323)
         fail($sformatf("CONTROL write in %s acknowledged at s+%0d, before write-back and load end",
                        target == 0 ? "UPDATE" : "WRITEBACK", done_edge - s0));
@@ -1343,7 +1437,7 @@ module scioto_bmc_tb;
       expect_bank(bank5, "bank after the change to profile 5");
       expect_status(0, 5, "frozen on profile 5");
       note($sformatf("profile: CONTROL write in %s acknowledged at s+%0d", target == 0 ? "UPDATE" : "WRITEBACK",
-                     done_edge - s0));
+                     control_edge - s0));
     end
   endtask
 
@@ -1437,7 +1531,7 @@ module scioto_bmc_tb;
 
     // In each cycle of a read
     for (int cycle = 1; cycle <= 10; cycle++) begin
-      logic [9:0] address = coef_address(cycle % 3, cycle % 8);
+      logic [9:0] address = coef_address(cycle % TERMS, cycle % 8);
       run = generation;
       reg_transfer(1'b0, address, 32'h0, data, acked, cycle);
       if (acked) check_vector_read(address, data, raise_edge, done_edge);
@@ -1484,11 +1578,11 @@ module scioto_bmc_tb;
     trial_reset_done = 1'b1;
   endtask
 
-  // Served before the reset or after the clear, never in between
+  // Served before the reset or after the clear and load, never in between
   function automatic int served_side(input string what);
     if (done_edge < trial_reset_edge + 2 || done_edge <= e0 + 40) return 0;
-    if (done_edge > e0 + CLEAR_END) return 1;
-    fail($sformatf("%s acknowledged at E0+%0d, after the reset and before the clear ends", what, done_edge - e0));
+    if (done_edge > e0 + LOAD_END) return 1;
+    fail($sformatf("%s acknowledged at E0+%0d, after the reset and before the clear and load end", what, done_edge - e0));
     return -1;
   endfunction
 
@@ -1675,8 +1769,8 @@ module scioto_bmc_tb;
       "bursty": watchdog_ns = 12000.0;
       "single_tone": watchdog_ns = 50000.0;
       "limit": watchdog_ns = 25000.0;
-      "regmap": watchdog_ns = 100000.0;
-      "profile": watchdog_ns = 40000.0;
+      "regmap": watchdog_ns = 120000.0;
+      "profile": watchdog_ns = 50000.0;
       "reset_core": watchdog_ns = 20000.0;
       "reset_reg": watchdog_ns = 15000.0;
       "reset_handshake": watchdog_ns = 40000.0;
