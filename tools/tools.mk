@@ -1,0 +1,72 @@
+# Team tools and the rules that run them
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr -threads 8 -no_splash -exit
+EQUIVALENCE := eqcheck
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach ram,fakeram_256x128 fakeram7_256x32 fakeram_256x64,$(NLDM)/$(ram).lib)
+
+# Rewrite a stage's stamp only when the content of its inputs changes, so
+# that a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "TERMS $(TERMS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis, from a copy of the RTL that the equivalence check reads too
+$(FLOW)/synth/inputs.sha256: $(RTL) constraints/func.sdc tools/synth.tcl FORCE
+	$(stamp)
+
+$(FLOW)/synth/$(DESIGN).v: $(FLOW)/synth/inputs.sha256
+	rm -rf $(@D)/rtl $(@D)/stages
+	mkdir -p $(@D)/rtl
+	cp $(RTL) $(@D)/rtl/
+	$(SYNTHESIS) --run-record $(@D)/synth.run.json tools/synth.tcl $(TERMS) $(@D) 2>&1 | tee $(@D)/synth.log
+
+# Layout stages
+$(FLOW)/floorplan/inputs.sha256: $(FLOW)/synth/$(DESIGN).v $(FLOW_SCRIPTS) flow/floorplan.tcl FORCE
+	$(stamp)
+
+$(FLOW)/floorplan/$(DESIGN).def: $(FLOW)/floorplan/inputs.sha256
+	FLOW_DIR=$(FLOW) $(ROUTER) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null
+
+$(FLOW)/global/inputs.sha256: $(FLOW)/floorplan/$(DESIGN).def $(FLOW_SCRIPTS) flow/global_place.tcl FORCE
+	$(stamp)
+
+$(FLOW)/global/$(DESIGN).def: $(FLOW)/global/inputs.sha256
+	FLOW_DIR=$(FLOW) $(ROUTER) -log $(@D)/global.log flow/global_place.tcl > /dev/null
+
+$(FLOW)/place/inputs.sha256: $(FLOW)/global/$(DESIGN).def $(FLOW_SCRIPTS) flow/place.tcl FORCE
+	$(stamp)
+
+$(FLOW)/place/$(DESIGN).def: $(FLOW)/place/inputs.sha256
+	FLOW_DIR=$(FLOW) $(ROUTER) -log $(@D)/place.log flow/place.tcl > /dev/null
+
+# Equivalence of a stage's netlist to the RTL that synthesis read. The check
+# refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs one level below. The scan outputs are taken off
+# both designs, and the taps, which have no function, off the netlist.
+EQ_STAGE ?= place
+EQ_DIR = $(realpath $(FLOW))/eqcheck/$(EQ_STAGE)
+
+.PHONY: eqcheck
+eqcheck: $(FLOW)/$(EQ_STAGE)/$(DESIGN).def
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cp -r $(FLOW)/synth/stages $(EQ_DIR)/in/stages
+	$(SYNTHESIS) ref --top $(DESIGN) -G TERMS=$(TERMS) $(addprefix --lib ,$(LIBERTY)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
+	  -o $(EQ_DIR)/in/ref.v $(sort $(wildcard $(FLOW)/synth/rtl/*.sv)) 2>&1 | tee $(EQ_DIR)/ref.log
+	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/; s/^\s*TAPCELL_ASAP7_75t_\w+ \S+ \(\);\n//mg' \
+	  $(FLOW)/$(EQ_STAGE)/$(DESIGN).v > $(EQ_DIR)/in/netlist.v
+	tools/eqcheck_job.sh $(DESIGN) $(LIBERTY) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log
