@@ -1,0 +1,27 @@
+# Scioto-BMC flow settings
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.6
+set core_margin 1.08
+set channel_width 17.0
+set macro_halo 2.0
+set mouth_depth 5.0
+set tap_distance 25
+
+# Scan
+set chain_count 8
+set sync_first_stages {
+  *u_core_reset_sync.stage_1*
+  *u_reg_reset_sync.stage_1*
+  *u_handshake_reset_sync.stage_1*
+  *u_request_sync.stage_1*
+  *u_ack_sync.stage_1*
+}
+
+# Register cloning, with one load of each limit left for the scan chain
+set cloned_registers {u_sample_input.* u_regressor.*}
+set fanout_limit 16
+
+# Placement
+set place_density 0.65
