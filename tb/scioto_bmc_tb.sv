@@ -138,6 +138,16 @@ module scioto_bmc_tb;
   logic drive_valid [256];
   logic [95:0] drive_data [256];
 
+  // Seeded full-scale samples that replace the case while noise_on is set
+  bit noise_on = 1'b0;
+  bit noise_valid = 1'b1;
+  int unsigned noise_state = 32'h2545_f491;
+
+  function automatic logic [11:0] noise_sample();
+    noise_state = noise_state * 32'd1664525 + 32'd1013904223;
+    return noise_state[31:20];
+  endfunction
+
   // Bank schedule for the testbench's own arithmetic
   localparam int SCHEDULE_SIZE = 128;
   longint schedule_from [SCHEDULE_SIZE];
@@ -412,6 +422,10 @@ module scioto_bmc_tb;
       line = stim_mem[int'(index % stream_n)];
       adc_valid = line[96];
       adc_data = line[95:0];
+    end
+    if (noise_on) begin
+      adc_valid = noise_valid;
+      for (int lane = 0; lane < 8; lane++) adc_data[12 * lane +: 12] = noise_sample();
     end
     drive_valid[int'(edge_number & 255)] = adc_valid;
     drive_data[int'(edge_number & 255)] = adc_data;
@@ -1231,6 +1245,23 @@ module scioto_bmc_tb;
     end
     note("regmap: profile memory done");
 
+    // Unmapped reads over rows that hold term 3
+    // An unmapped address must not reach the profile memory, whose row would be named by its low 8 bits.
+    begin
+      int loaded_rows = 0;
+      foreach (unmapped[index]) begin
+        expect_read(unmapped[index], 32'h0, "unmapped address over a row with term 3");
+        if (upper[unmapped[index][7:0]] != '0) loaded_rows++;
+      end
+      for (int index = 0; index < 8; index++) begin
+        int row = random_range(0, 255);
+        expect_read(10'h300 + 10'(row), 32'h0, "unmapped address over a row with term 3");
+        if (upper[row] != '0) loaded_rows++;
+      end
+      if (loaded_rows < 12) fail($sformatf("only %0d unmapped reads met a row with term 3 set", loaded_rows));
+      note($sformatf("regmap: %0d unmapped reads over rows with term 3 done", loaded_rows));
+    end
+
     // Load of another profile while frozen
     reg_write_word(ADDR_CONTROL, control_word(1'b1, 9, 3));
     expect_status(0, 9, "frozen on profile 9");
@@ -1268,6 +1299,17 @@ module scioto_bmc_tb;
     reg_transfer(1'b1, ADDR_PROFILE_HIGH, value_b, data, acked);
     if (done_edge > e0 + CLEAR_END)
       fail($sformatf("PROFILE_HIGH write acknowledged at E0+%0d, after the clear", done_edge - e0));
+
+    // STATUS and CONTROL are served in the clear too
+    reg_read(ADDR_STATUS, data);
+    status_checks++;
+    if (done_edge > e0 + CLEAR_END)
+      fail($sformatf("STATUS read acknowledged at E0+%0d, after the clear", done_edge - e0));
+    if (data[2:0] !== 3'd1) fail($sformatf("STATUS %h during the clear, expected phase 1", data));
+    reg_read(ADDR_CONTROL, data);
+    if (done_edge > e0 + CLEAR_END)
+      fail($sformatf("CONTROL read acknowledged at E0+%0d, after the clear", done_edge - e0));
+    if (data !== CONTROL_RESET) fail($sformatf("CONTROL reads %h during the clear", data));
     wait_edge(e0 + 259);
     reg_transfer(1'b1, ADDR_PROFILE + 10'd3, value_b, data, acked, -1, 1'b1);
     expect_row(3, row_of(value_b, value_b), "write during load");
@@ -1439,6 +1481,122 @@ module scioto_bmc_tb;
       note($sformatf("profile: CONTROL write in %s acknowledged at s+%0d", target == 0 ? "UPDATE" : "WRITEBACK",
                      control_edge - s0));
     end
+
+    run_booth_profiles();
+    run_invalid_change();
+  endtask
+
+  // Profile whose coefficient bits, from bit 0, are pattern bits 1, 0, 2, 1, 0, 2, 1, 0, 2, 1
+  // Every three-bit Booth window then takes a different value in each of the eight patterns.
+  function automatic logic [9:0] booth_value(input int pattern);
+    logic [2:0] b = 3'(pattern);
+    return {b[1], b[2], b[0], b[1], b[2], b[0], b[1], b[2], b[0], b[1]};
+  endfunction
+
+  // Every Booth digit of every coefficient, on full-scale samples
+  task automatic run_booth_profiles();
+    logic [ROW_BITS-1:0] rows [8];
+    logic [BANK_BITS-1:0] bank;
+    logic [9:0] mask [COEFS];
+    bit seen [COEFS][5][8];
+    longint compared = own_valid_groups;
+    int covered = 0;
+
+    for (int index = 0; index < COEFS; index++) begin
+      mask[index] = 10'(random_word());
+      for (int digit = 0; digit < 5; digit++)
+        for (int window = 0; window < 8; window++) seen[index][digit][window] = 1'b0;
+    end
+    noise_valid = 1'b1;
+    noise_on = 1'b1;
+
+    // Load one profile per pattern and compare the outputs while frozen on it
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        rows[phase] = '0;
+        for (int term = 0; term < TERMS; term++) begin
+          logic [9:0] value = booth_value(pattern) ^ mask[term * 8 + phase];
+          logic [10:0] shifted = {value, 1'b0};
+          rows[phase][term * 10 +: 10] = value;
+          for (int digit = 0; digit < 5; digit++) seen[term * 8 + phase][digit][shifted[2 * digit +: 3]] = 1'b1;
+        end
+      end
+      bank = bank_from_rows(rows);
+      write_profile(8 + pattern, rows);
+      write_control(control_word(1'b1, 8 + pattern, 7));
+      bank_known_from_ack(bank);
+      expect_status(0, 8 + pattern, "frozen on a Booth profile");
+      note($sformatf("profile: Booth pattern %0d loaded as profile %0d", pattern, 8 + pattern));
+    end
+    wait_edge(core_edge + 400);
+
+    // The lowest window always has a zero below it, so it can take only four patterns
+    for (int index = 0; index < COEFS; index++)
+      for (int digit = 0; digit < 5; digit++)
+        for (int window = 0; window < 8; window++) covered += seen[index][digit][window];
+    if (covered != COEFS * (4 + 4 * 8))
+      fail($sformatf("Booth profiles cover %0d of %0d digit patterns", covered, COEFS * (4 + 4 * 8)));
+    compared = own_valid_groups - compared;
+    if (compared < 4000) fail($sformatf("only %0d valid groups compared on the Booth profiles", compared));
+    note($sformatf("profile: Booth profiles cover %0d digit patterns, %0d valid groups compared", covered, compared));
+  endtask
+
+  // Profile change in CAPTURE after more than an iteration of invalid groups
+  task automatic run_invalid_change();
+    logic [ROW_BITS-1:0] rows_before [8];
+    logic [ROW_BITS-1:0] rows_after [8];
+    logic [BANK_BITS-1:0] bank_after;
+    logic [31:0] data;
+    longint invalid_from;
+    longint compared;
+    int updates;
+    int polls = 0;
+
+    random_rows(rows_before, 300);
+    random_rows(rows_after, 300);
+    bank_after = bank_from_rows(rows_after);
+    write_profile(20, rows_before);
+    write_profile(21, rows_after);
+
+    // Hold adc_valid low with random data and let the loop run on it
+    // Every residual is then zero, so each update takes zero steps and the bank keeps profile 20.
+    noise_valid = 1'b0;
+    invalid_from = core_edge + 1;
+    reg_read(ADDR_ITERATION, data);
+    updates = int'(data[15:0]);
+    write_control(control_word(1'b0, 20, 7));
+    bank_known_from_ack(bank_from_rows(rows_before));
+    do begin
+      reg_read(ADDR_ITERATION, data);
+      polls++;
+    end while (int'(data[15:0]) == updates && polls < 60);
+    if (int'(data[15:0]) != updates + 1)
+      fail($sformatf("ITERATION %0d after %0d cycles of invalid groups, expected %0d", data[15:0],
+                     done_edge - invalid_from, updates + 1));
+    note($sformatf("profile: update on invalid groups seen at cycle %0d", done_edge));
+
+    // Change the profile in the middle of the next capture
+    wait_edge(done_edge + 450);
+    expect_status(3, 20, "capture on invalid groups");
+    write_control(control_word(1'b1, 21, 7));
+    if (raise_edge - invalid_from <= ITERATION_CYCLES)
+      fail($sformatf("CONTROL write raised after only %0d cycles of invalid groups", raise_edge - invalid_from));
+    if (done_edge - raise_edge > 340)
+      fail($sformatf("CONTROL write in CAPTURE acknowledged %0d cycles after the request", done_edge - raise_edge));
+    bank_known_from_ack(bank_after);
+    note($sformatf("profile: CONTROL write after %0d invalid cycles acknowledged in %0d cycles",
+                   raise_edge - invalid_from, done_edge - raise_edge));
+    expect_status(0, 21, "frozen on profile 21 after invalid groups");
+    expect_iteration(updates + 1, "ITERATION after an abandoned capture on invalid groups");
+    expect_bank(bank_after, "bank after the change to profile 21");
+
+    // Valid samples again, on the new bank
+    compared = own_valid_groups;
+    noise_valid = 1'b1;
+    wait_edge(core_edge + 400);
+    compared = own_valid_groups - compared;
+    if (compared < 390) fail($sformatf("only %0d valid groups compared on profile 21", compared));
+    noise_on = 1'b0;
   endtask
 
   // Core reset alone, in mid-traffic and in every calibration phase
@@ -1770,7 +1928,7 @@ module scioto_bmc_tb;
       "single_tone": watchdog_ns = 50000.0;
       "limit": watchdog_ns = 25000.0;
       "regmap": watchdog_ns = 120000.0;
-      "profile": watchdog_ns = 50000.0;
+      "profile": watchdog_ns = 80000.0;
       "reset_core": watchdog_ns = 20000.0;
       "reset_reg": watchdog_ns = 15000.0;
       "reset_handshake": watchdog_ns = 40000.0;
