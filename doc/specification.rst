@@ -470,10 +470,11 @@ Floorplan
 ---------
 
 The outline is a rectangle whose width is 1.6 times its height. It is sized
-at the first synthesis so that cells and macros fill 52% of the core. The
-first full-size synthesis with ``TERMS = 4`` gave 13,442 um2 of cells, and the
-six SRAMs take 7,725 um2, so the core is (13,442 + 7,725) / 0.52 = 40,700 um2,
-about 255 x 160 um. The outline is fixed at RTL freeze.
+at the floorplan so that cells and macros fill 52% of the core. With
+``TERMS = 4`` the cells take 5,728 um2 once the scan flip-flops are in, and
+the six SRAMs take 7,725 um2, so the core is (5,728 + 7,725) / 0.52 =
+25,870 um2, which rounds to whole rows and sites as 203.4 x 127.2 um. The die
+is 205.6 x 129.3 um. The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +504,9 @@ about 255 x 160 um. The outline is fixed at RTL freeze.
    * - south edge
      - ``rst_core_n`` and the scan ports
 
-The SRAM row is 2 x (16.72 + 17 + 16.72) + 16.72 + 17 = 134.6 um wide without
-the profile memory, so it leaves room for the image filter to the east. A
+The history SRAMs take 2 x (16.72 + 17 + 16.72) + 16.72 = 117.6 um of the
+north edge, and the profile SRAM with its 17 um gap another 33.7 um, so the
+row leaves about 50 um for the image filter to the east. A
 channel of 17 um holds the 896 capture and read registers of its pair, 16
 accumulator adders and about 280 hold buffers in about 52% of its rows.
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
