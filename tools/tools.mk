@@ -52,21 +52,34 @@ $(FLOW)/place/inputs.sha256: $(FLOW)/global/$(DESIGN).def $(FLOW_SCRIPTS) flow/p
 $(FLOW)/place/$(DESIGN).def: $(FLOW)/place/inputs.sha256
 	FLOW_DIR=$(FLOW) $(ROUTER) -log $(@D)/place.log flow/place.tcl > /dev/null
 
-# Equivalence of a stage's netlist to the RTL that synthesis read. The check
-# refuses paths through links and inputs in its own folder, so it runs in the
-# real folder with its inputs one level below. The scan outputs are taken off
-# both designs, and the taps, which have no function, off the netlist.
+# Equivalence of a stage's netlist to the RTL that synthesis read, in two
+# proofs. The netlist from just before the register copies is proved against
+# the RTL, and the stage's netlist against that one, with hints that pair
+# every copy with its source. The check refuses paths through links and
+# inputs in its own folder, so each proof runs in the real folder with its
+# inputs one level below. The scan outputs are taken off both designs and the
+# taps off the netlists. The netlist before the copies has open scan inputs,
+# which are tied low, because scan_en is held low in both proofs.
 EQ_STAGE ?= place
 EQ_DIR = $(realpath $(FLOW))/eqcheck/$(EQ_STAGE)
+EQ_STRIP := s/,\s*scan_out\);/);/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/; s/^\s*TAPCELL_ASAP7_75t_\w+ \S+ \(\);\n//mg
+EQ_TIE := s/(\bSDFHx\d+_ASAP7_75t_\w+\s+\S+\s+\()(?![^;]*\.SI\()/$$1.SI(1'"'"'b0),\n    /g
 
-.PHONY: eqcheck
-eqcheck: $(FLOW)/$(EQ_STAGE)/$(DESIGN).def
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	cp -r $(FLOW)/synth/stages $(EQ_DIR)/in/stages
+.PHONY: equivalence
+equivalence: $(FLOW)/$(EQ_STAGE)/$(DESIGN).def
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/rtl/in $(EQ_DIR)/copies/in/copies
+	cp -r $(FLOW)/synth/stages $(EQ_DIR)/rtl/in/stages
 	$(SYNTHESIS) ref --top $(DESIGN) -G TERMS=$(TERMS) $(addprefix --lib ,$(LIBERTY)) \
-	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
-	  -o $(EQ_DIR)/in/ref.v $(sort $(wildcard $(FLOW)/synth/rtl/*.sv)) 2>&1 | tee $(EQ_DIR)/ref.log
-	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/; s/^\s*TAPCELL_ASAP7_75t_\w+ \S+ \(\);\n//mg' \
-	  $(FLOW)/$(EQ_STAGE)/$(DESIGN).v > $(EQ_DIR)/in/netlist.v
-	tools/eqcheck_job.sh $(DESIGN) $(LIBERTY) > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log
+	  --remove-port scan_out --findings $(EQ_DIR)/rtl/in/findings.txt \
+	  -o $(EQ_DIR)/rtl/in/ref.v $(sort $(wildcard $(FLOW)/synth/rtl/*.sv)) 2>&1 | tee $(EQ_DIR)/ref.log
+	perl -0pe '$(EQ_STRIP); $(EQ_TIE)' $(FLOW)/global/before_clone.v > $(EQ_DIR)/rtl/in/netlist.v
+	cp $(EQ_DIR)/rtl/in/netlist.v $(EQ_DIR)/copies/in/single.v
+	cp $(EQ_DIR)/rtl/in/ref.v.boxes $(EQ_DIR)/copies/in/
+	perl -0pe '$(EQ_STRIP)' $(FLOW)/$(EQ_STAGE)/$(DESIGN).v > $(EQ_DIR)/copies/in/netlist.v
+	tools/copy_hints.pl $(EQ_DIR)/copies/in/netlist.v > $(EQ_DIR)/copies/in/copies/hints.lec
+	tools/eqcheck_job.sh rtl $(DESIGN) $(LIBERTY) > $(EQ_DIR)/rtl/job.yaml
+	tools/eqcheck_job.sh copies $(DESIGN) $(LIBERTY) > $(EQ_DIR)/copies/job.yaml
+	@echo "eqcheck: RTL against the netlist before the register copies"
+	cd $(EQ_DIR)/rtl && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log
+	@echo "eqcheck: netlist before the copies against $(EQ_STAGE)"
+	cd $(EQ_DIR)/copies && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log

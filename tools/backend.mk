@@ -1,0 +1,61 @@
+# Back-end stages: clock tree, routing, fill, GDS, pictures and sign-off
+
+# The back end runs on six cores of its own, beside a place-and-route run of
+# eight threads, so its tools are pinned.
+BACKEND_CPUS ?= 9-14
+BACKEND_THREADS ?= 6
+PINNED := taskset -c $(BACKEND_CPUS)
+BACKEND_ROUTER := ROUTER_SETTINGS=tools/router_settings.tcl \
+  $(PINNED) laypnr -threads $(BACKEND_THREADS) -no_splash -exit
+BACKEND_OPENROAD := QT_QPA_PLATFORM=offscreen \
+  $(PINNED) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+BACKEND_SCRIPTS := constraints/func.sdc flow/backend.tcl tools/router_settings.tcl
+PYTHON ?= python3
+
+.PHONY: cts route finish gds pictures signoff-quick signoff-full
+
+cts: $(FLOW)/cts/$(DESIGN).def
+route: $(FLOW)/route/$(DESIGN).def
+finish: $(FLOW)/final/$(DESIGN).def
+gds: $(FLOW)/final/$(DESIGN).gds
+pictures: $(FLOW)/pictures/final.png $(FLOW)/pictures/routing.png
+
+# Clock trees and repair after them
+$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).def $(BACKEND_SCRIPTS) flow/cts.tcl FORCE
+	$(stamp)
+
+$(FLOW)/cts/$(DESIGN).def: $(FLOW)/cts/inputs.sha256
+	FLOW_DIR=$(FLOW) $(BACKEND_ROUTER) -log $(@D)/cts.log flow/cts.tcl > /dev/null
+
+# Global and detailed routing
+$(FLOW)/route/inputs.sha256: $(FLOW)/cts/$(DESIGN).def $(BACKEND_SCRIPTS) flow/route.tcl FORCE
+	$(stamp)
+
+$(FLOW)/route/$(DESIGN).def: $(FLOW)/route/inputs.sha256
+	FLOW_DIR=$(FLOW) $(BACKEND_ROUTER) -log $(@D)/route.log flow/route.tcl > /dev/null
+
+# Fill, final DEF and netlist
+$(FLOW)/final/inputs.sha256: $(FLOW)/route/$(DESIGN).def $(BACKEND_SCRIPTS) flow/finish.tcl FORCE
+	$(stamp)
+
+$(FLOW)/final/$(DESIGN).def: $(FLOW)/final/inputs.sha256
+	FLOW_DIR=$(FLOW) $(BACKEND_ROUTER) -log $(@D)/finish.log flow/finish.tcl > /dev/null
+
+# GDS from the final DEF and the kit's cell layouts
+$(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).def scripts/merge_gds.py
+	$(PINNED) $(PYTHON) scripts/merge_gds.py --def $< --out $@ 2>&1 | tee $(@D)/merge_gds.log
+
+# Layout and routing pictures of the final DEF
+$(FLOW)/pictures/final.png: $(FLOW)/final/$(DESIGN).def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(BACKEND_OPENROAD) scripts/layout_picture.tcl
+
+$(FLOW)/pictures/routing.png: $(FLOW)/final/$(DESIGN).def scripts/congestion_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(BACKEND_OPENROAD) scripts/congestion_picture.tcl
+
+# Sign-off of the final layout: slack and limits between layouts, and the
+# whole run, which takes up to 40 minutes and 36 GB, alone
+signoff-quick: $(FLOW)/final/$(DESIGN).gds
+	$(PINNED) signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff-quick
+
+signoff-full: $(FLOW)/final/$(DESIGN).gds
+	$(PINNED) signoff run signoff/$(DESIGN).toml --out build/signoff-full
