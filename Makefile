@@ -1,11 +1,11 @@
 # Scioto-BMC build
 
 DESIGN := scioto_bmc
-TERMS ?= 3
+TERMS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Layout builds go to build/flow, and those of another TERMS to a folder of their own
-FLOW ?= build/flow$(if $(filter-out 3,$(TERMS)),/terms$(TERMS))
+FLOW ?= build/flow$(if $(filter-out 4,$(TERMS)),/terms$(TERMS))
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SCRIPTS := constraints/func.sdc flow/setup.tcl flow/scan.tcl flow/clone.tcl \
   $(sort $(wildcard flow/$(DESIGN)/*.tcl))
@@ -18,17 +18,19 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -e
 # Layout flow: synthesis, floorplan, power grid, scan, placement
 
 include tools/tools.mk
+include tools/backend.mk
+include tools/own_checks.mk
 
 synth: $(FLOW)/synth/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).def
 global: $(FLOW)/global/$(DESIGN).def
 place: $(FLOW)/place/$(DESIGN).def
 
-# The flow as CI runs it: through global placement, with its checks
+# The flow as CI runs it: through detailed placement, with its checks
 flow-ci:
-	$(MAKE) global
-	$(MAKE) check-design check-floorplan STAGE=global
-	$(MAKE) eqcheck EQ_STAGE=global
+	$(MAKE) place
+	$(MAKE) check-design check-floorplan reports STAGE=place
+	$(MAKE) equivalence EQ_STAGE=place
 
 # ---------------------------------------------------------------------------
 # Checks and reports of a placed stage
@@ -60,3 +62,42 @@ picture: $(STAGE_DEF)
 # Constraints and taps in every mode, before routing
 early: $(FLOW)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $(FLOW)/place/$(DESIGN).def --out build/signoff-early
+
+# ---------------------------------------------------------------------------
+# Model, vectors and the sign-off command's function checks
+
+.PHONY: model cases cases-check function ci signoff signoff-record
+
+model:
+	python3 model/check_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# Regenerate the vectors apart and hold the committed ones to them
+cases-check:
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r build/cases tests/cases
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# Everything that continuous integration runs
+ci:
+	scripts/run_ci.sh
+
+# ---------------------------------------------------------------------------
+# Whole sign-off of the routed layout, then the project's own scripts on it.
+# Every step runs, and the target fails at the end if any of them failed.
+
+signoff: gds
+	status=0; \
+	$(MAKE) signoff-full || status=1; \
+	$(MAKE) reports check-floorplan STAGE=final || status=1; \
+	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist XCHECK_NETLIST=$(FLOW)/final/$(DESIGN).v || status=1; \
+	exit $$status
+
+# Renew runs/signoff.csv from a whole run, after a change that moves the figures
+signoff-record: gds
+	signoff run signoff/$(DESIGN).toml --record --out build/signoff-full

@@ -13,6 +13,11 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+# Keep the netlist from before the copies, which the equivalence check proves
+# against the RTL on its own
+file mkdir $flow_dir/global
+write_verilog $flow_dir/global/before_clone.v
+
 # Copy the registers that read too far, then chain every flop
 clone_registers $cloned_registers [expr {$fanout_limit - 1}]
 stitch_scan_chains $chain_count $sync_first_stages

@@ -85,9 +85,16 @@ for {set i 0} {$i < [llength $histories]} {incr i 2} {
   }
   verdict pair $ok $detail
 }
+set last [lindex $histories end]
+set room [microns [expr {[$core xMax] - [[$last getBBox] xMax]}]]
+verdict residual [expr {[$last getOrient] eq "MY" && $room >= $channel_width}] \
+  "[$last getName] [$last getOrient], pins east, [format %.2f $room] um to the core edge for its channel"
 set first [lindex $order 0 0]
-verdict profile [expr {[$profile getOrient] eq "R0" && [[$profile getBBox] xMax] <= [[$first getBBox] xMin]}] \
-  "[$profile getName] [$profile getOrient], west of [$first getName]"
+set gap [microns [expr {[[$first getBBox] xMin] - [[$profile getBBox] xMax]}]]
+set strip [microns [expr {[[$profile getBBox] xMin] - [$core xMin]}]]
+verdict profile [expr {[$profile getOrient] eq "MY" && [near $strip $register_strip 0.5] && [near $gap $profile_gap 0.5]}] \
+  [format "%s %s, %.2f um from the core's west edge (setting %.1f), gap of %.2f um to %s (setting %.1f)" \
+    [$profile getName] [$profile getOrient] $strip $register_strip $gap [$first getName] $profile_gap]
 
 # Keep-outs: no row within the halo of a macro, a soft blockage at each channel mouth
 set halo [expr {round($macro_halo * $dbu) - 1}]
@@ -129,6 +136,7 @@ proc side {box} {
   if {[$box yMax] == [$die yMax]} { return north }
   return inside
 }
+set row_bottom [tcl::mathfunc::min {*}[lmap inst $histories {[$inst getBBox] yMin}]]
 set wrong {}
 set layers {}
 foreach bterm [$block getBTerms] {
@@ -148,11 +156,14 @@ foreach bterm [$block getBTerms] {
     continue
   }
   dict set layers [[$box getTechLayer] getName] 1
-  if {$want eq "north" && [$box xMax] > [[$first getBBox] xMin]} {
+  if {$want eq "north" && [$box xMax] > [[$profile getBBox] xMin]} {
+    lappend wrong $name
+  }
+  if {$want eq "west" && [$box yMax] > $row_bottom} {
     lappend wrong $name
   }
 }
-verdict pins [expr {![llength $wrong]}] "[llength $wrong] pins off their edge [lrange $wrong 0 4]"
+verdict pins [expr {![llength $wrong]}] "[llength $wrong] pins off their span [lrange $wrong 0 4]"
 verdict pin_layers [expr {[llength [lmap layer [dict keys $layers] {expr {$layer in {M2 M3 M4 M5 M6 M7} ? [continue] : $layer}}]] == 0}] \
   "signal pins on [lsort [dict keys $layers]]"
 foreach bus {adc_data ddc_data} {
@@ -166,10 +177,14 @@ foreach bus {adc_data ddc_data} {
   }
   verdict lanes $ordered "$bus in lane order, south to north"
 }
+set lowest [[pin_box "adc_data\[0\]"] yMin]
+set highest [[pin_box "adc_data\[95\]"] yMax]
+set pitch [expr {($highest - $lowest) / 97.0}]
 set clock [pin_box clk_core]
-set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
-verdict clock [near [expr {([$clock yMin] + [$clock yMax]) / 2.0}] $middle [expr {0.02 * [$die dy]}]] \
-  "clk_core at [microns [$clock yMin]] um on the west edge, middle [microns $middle] um"
+set middle [expr {([$core yMin] + $row_bottom) / 2.0}]
+verdict clock [near [expr {([$clock yMin] + [$clock yMax]) / 2.0}] $middle $pitch] \
+  [format "clk_core at %.2f um on the west edge, ADC pins from %.2f to %.2f um, middle %.2f um" \
+    [microns [$clock yMin]] [microns $lowest] [microns $highest] [microns $middle]]
 
 # Supplies up to M9, with their pins on M9, and signals within M2..M7
 set supply_layers {}

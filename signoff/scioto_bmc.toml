@@ -87,3 +87,50 @@ load_ff = 4.0
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.port_request", "u_reg_handshake.core_ack"]
+gated_by = ["u_reg_reset_sync.reset", "u_handshake_reset_sync.reset"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer cleared by its domain's reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage_1"]
+reason = "asynchronous core reset pin, synchronized into clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage_1", "u_handshake_reset_sync.stage_1"]
+reason = "asynchronous register reset pin, synchronized into clk_reg for the port side and into clk_core for the core side of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_write", "u_reg_port.port_address", "u_reg_port.port_wdata"]
+reason = "command held in clk_reg port registers while the request is up, copied into clk_core only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_handshake.core_rdata"]
+reason = "read data held in clk_core while the acknowledge is up, loaded into reg_rdata when the synchronized acknowledge rises"
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow after synthesis; functional mode holds scan_en low"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map stores write data bits 31 and 30; the interface specifies that unlisted bits are ignored"

@@ -63,16 +63,18 @@ set pairs {}
 for {set i 0} {$i < [llength $histories]} {incr i 2} {
   lappend pairs [lrange $histories $i [expr {$i + 1}]]
 }
-set span 0.0
-foreach pair $pairs {
-  foreach inst $pair {
-    set span [expr {$span + [[$inst getMaster] getWidth] / double($dbu)}]
-  }
-  set span [expr {$span + $channel_width}]
-}
 
-# Place the pairs centred on the north edge, flush with the core
-set x [expr {($left + $right - $span) / 2}]
+# Place the profile SRAM mirrored near the north-west corner, pins east, past a
+# strip for the register port, and the pairs east of it beyond the gap for the
+# north-west logic, flush with the core top
+set profile_width [expr {[[$profile getMaster] getWidth] / double($dbu)}]
+set profile_height [expr {[[$profile getMaster] getHeight] / double($dbu)}]
+set profile_x [expr {round(($left + $register_strip) / 0.054) * 0.054}]
+place_macro -macro_name [$profile getName] \
+  -location [list $profile_x [expr {floor(($top - $profile_height) / 0.048) * 0.048}]] \
+  -orientation MY
+
+set x [expr {$profile_x + $profile_width + $profile_gap}]
 set channels {}
 foreach pair $pairs {
   lassign $pair west east
@@ -88,15 +90,10 @@ foreach pair $pairs {
     set x [expr {$x + [[$east getMaster] getWidth] / double($dbu)}]
   }
 }
-
-# Put the profile SRAM back to back with the first history SRAM, pins west
-set first_x [expr {[lindex [[lindex $histories 0] getLocation] 0] / double($dbu)}]
-set profile_width [expr {[[$profile getMaster] getWidth] / double($dbu)}]
-set profile_height [expr {[[$profile getMaster] getHeight] / double($dbu)}]
-set profile_x [expr {$first_x - $profile_width}]
-place_macro -macro_name [$profile getName] \
-  -location [list $profile_x [expr {floor(($top - $profile_height) / 0.048) * 0.048}]] \
-  -orientation R0
+if {$x > $right} {
+  error "floorplan: the SRAM row ends at $x um, beyond the core edge at $right um"
+}
+set row_bottom [tcl::mathfunc::min {*}[lmap inst $histories {expr {[lindex [$inst getLocation] 1] / double($dbu)}}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -149,15 +146,16 @@ proc bus {name width} {
   return $bits
 }
 
-# ADC samples west in lane order, clk_core at the middle
+# ADC samples west, south of the SRAM row, in lane order with clk_core at the middle
 set adc [bus adc_data 96]
-place_edge_pins west [concat [lrange $adc 0 47] clk_core adc_valid [lrange $adc 48 end]] $bottom $top
+place_edge_pins west [concat [lrange $adc 0 47] clk_core adc_valid [lrange $adc 48 end]] $bottom $row_bottom
 
 # Corrected output east in lane order, ddc_valid at the middle
 set ddc [bus ddc_data 112]
 place_edge_pins east [concat [lrange $ddc 0 55] ddc_valid [lrange $ddc 56 end]] $bottom $top
 
-# Register port north-west, clk_reg and its reset at the middle
+# Register port north-west, over the strip west of the profile SRAM, with
+# clk_reg and its reset at the middle
 set register_pins [concat reg_req reg_write [bus reg_addr 10] [bus reg_wdata 32] \
   clk_reg rst_reg_n reg_ack [bus reg_rdata 32]]
 place_edge_pins north $register_pins [expr {$left + 1}] [expr {$profile_x - $macro_halo}]

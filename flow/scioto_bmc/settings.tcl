@@ -7,6 +7,16 @@ set core_margin 1.08
 set channel_width 17.0
 set macro_halo 2.0
 set mouth_depth 5.0
+
+# The update, calibration control and register port have about 275 um2 of
+# scan flops and, by the design's ratio, 500 um2 of logic beside them. At 55%
+# in the 84 um deep strip between the profile SRAM and the first history
+# SRAM, that takes 17 um. The register port pins sit on the strip's north edge.
+set profile_gap 17.0
+
+# The register port's 80 pins and their port registers take a 16 um strip of
+# the north edge west of the profile SRAM.
+set register_strip 16.0
 set tap_distance 25
 
 # Scan
