@@ -215,15 +215,19 @@ foreach name {VDD VSS} {
 set top_supply [lindex [lsort -dictionary [dict keys $supply_layers]] end]
 verdict supply [expr {$top_supply eq "M9" && [dict keys $supply_pins] eq "M9"}] \
   "supply wires on [lsort -dictionary [dict keys $supply_layers]], pins on [dict keys $supply_pins]"
+# Read the routed layers from the DEF's NETS section, which holds no supply wire
 set signal_layers {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    dict set signal_layers [[$shape getTechLayer] getName] 1
+set def_file [open $flow_dir/$stage/$design.def]
+set def_text [read $def_file]
+close $def_file
+set nets_start [string first "\nNETS " $def_text]
+set nets_end [string first "\nEND NETS" $def_text]
+if {$nets_start >= 0 && $nets_end > $nets_start} {
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M[0-9]+)} [string range $def_text $nets_start $nets_end]] {
+    dict set signal_layers $layer 1
   }
 }
+unset def_text
 set setup_text [read [open flow/setup.tcl]]
 verdict layers [expr {[regexp {set_routing_layers -signal M2-M7} $setup_text] &&
   [llength [lmap layer [dict keys $signal_layers] {expr {$layer in {M2 M3 M4 M5 M6 M7} ? [continue] : $layer}}]] == 0}] \

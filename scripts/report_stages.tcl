@@ -3,8 +3,21 @@
 source flow/setup.tcl
 set stage $::env(STAGE)
 read_def $flow_dir/$stage/$design.def
+
+# Time a stage after the clock tree with its tree, and a routed one with
+# extracted wires
+if {$stage in {cts route final}} {
+  set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
+if {$stage in {cts route final}} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Stages by the registers that end their paths; the first pattern that fits wins
 set stages {
