@@ -134,3 +134,14 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 what = "unread_input"
 names = ["reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register of the map stores write data bits 31 and 30; the interface specifies that unlisted bits are ignored"
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "core_width_um"
+min = 203.40
+max = 203.44
+
+[[goal]]
+figure = "core_height_um"
+min = 127.15
+max = 127.19

@@ -1,0 +1,69 @@
+Run records
+===========
+
+One row for each run that decided something. Slacks are at the slow corner
+(setup) and the fast corner (hold). Figures of placement runs use estimated
+wires and ideal clocks; figures of routed runs come from the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Die (um2)
+   * - ``r01_terms_sweep`` TERMS 2, 3, 4
+     - placed
+     - +13.2, +55.8, +26.6
+     - 0
+     -
+     -
+     -
+     -
+   * - ``r02_terms3_place``
+     - placed
+     - +3.2
+     - 0
+     -
+     - 0 (global)
+     -
+     - 21,280
+   * - ``r03_terms4_place``, kept floorplan
+     - placed
+     - -5.1
+     - -5.1
+     -
+     - 0 (global)
+     -
+     - 26,587
+   * - ``r03_terms4_place``, profile SRAM in the corner
+     - placed
+     - -21.2
+     - -55.6
+     -
+     - 5 tracks at the last shown iteration
+     -
+     - 26,587
+   * - ``r04_route_first_signoff``
+     - routed, whole sign-off (FAIL on configuration)
+     - +28.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 26,587
+   * - ``r05_final_signoff``
+     - routed, whole sign-off, SIGNOFF PASS
+     - +26.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 26,587
+
+``signoff.csv`` holds the main figures of run 05. It is written by the
+sign-off command's ``--record`` option; do not edit it by hand.
