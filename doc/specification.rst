@@ -476,6 +476,11 @@ the six SRAMs take 7,725 um2, so the core is (5,728 + 7,725) / 0.52 =
 25,870 um2, which rounds to whole rows and sites as 203.4 x 127.2 um. The die
 is 205.6 x 129.3 um. The outline is fixed at RTL freeze.
 
+The RTL is frozen with this outline: a core of 203.42 x 127.17 um and a die
+of 205.58 x 129.33 um, at 52% starting utilization and 1.6:1. After the
+freeze, every RTL change needs a reason from a report, a review or a failing
+test.
+
 .. list-table::
    :header-rows: 1
 
