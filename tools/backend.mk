@@ -59,3 +59,15 @@ signoff-quick: $(FLOW)/final/$(DESIGN).gds
 
 signoff-full: $(FLOW)/final/$(DESIGN).gds
 	$(PINNED) signoff run signoff/$(DESIGN).toml --out build/signoff-full
+
+# Hand-off views: abstract, netlist, constraints, the GDS, and a timing view
+# and parasitics for each corner, each corner in a session of its own
+.PHONY: handoff
+handoff: $(FLOW)/final/$(DESIGN).gds flow/handoff.tcl
+	mkdir -p $(FLOW)/handoff
+	grep -v set_driving_cell constraints/func.sdc > $(FLOW)/handoff/view.sdc
+	for corner in SS TT FF; do \
+	  FLOW_DIR=$(FLOW) VIEW_CORNER=$$corner $(BACKEND_ROUTER) -log $(FLOW)/handoff/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	cp $(FLOW)/final/$(DESIGN).gds $(FLOW)/final/$(DESIGN).sdc $(FLOW)/handoff/
+	ls -l $(FLOW)/handoff
