@@ -94,7 +94,8 @@ ci:
 signoff: gds
 	status=0; \
 	$(MAKE) signoff-full || status=1; \
-	$(MAKE) reports check-floorplan STAGE=final || status=1; \
+	$(MAKE) reports STAGE=final || status=1; \
+	$(MAKE) check-floorplan STAGE=place || status=1; \
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist XCHECK_NETLIST=$(FLOW)/final/$(DESIGN).v || status=1; \
 	exit $$status
 

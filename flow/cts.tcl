@@ -240,6 +240,66 @@ foreach root $roots {
 }
 puts "cts: $trunks trunk nets on the wide rule"
 
+# Delay the clock of the stage A2 and coefficient bank registers by one
+# buffer. Both launch stage B, whose short paths keep far more slack on
+# extracted wires than the long regressor paths into A2, so the buffer's delay
+# moves from stage B to stage A2 and keeps the correction stages balanced.
+proc skewed_register {name} {
+  if {[string match u_coef_bank.* $name]} {
+    return 1
+  }
+  if {![string match u_regressor.* $name]} {
+    return 0
+  }
+  foreach pattern {*u_filter.* u_regressor.middle_* u_regressor.a1_*} {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+# Give each buffer at most eight clock pins, to keep the sign-off's 60 ps of
+# clock slew at the typical corner
+set skew_buffer BUFx4f_ASAP7_75t_L
+set skew_group 8
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set skewed_nets 0
+set skewed_pins 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![skewed_register [$inst getName]]} {
+      continue
+    }
+    lappend pins [$inst getName]/CLK
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set count [llength $pins]
+  for {set first 0} {$first < $count} {incr first $skew_group} {
+    insert_buffer -buffer_cell $skew_buffer \
+      -load_pins [lrange $pins $first [expr {$first + $skew_group - 1}]] \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name stage_skew_buffer -net_name stage_skew_clock
+    incr skewed_nets
+  }
+  incr skewed_pins $count
+}
+puts "cts: $skewed_pins stage A2 and bank clock pins behind $skewed_nets delay buffers"
+
 # Legalize the new buffers
 detailed_placement
 check_placement

@@ -24,7 +24,9 @@ report_slack "after global route"
 # Hold waits for the extracted wires, because the global routes price the
 # clock trees up to 45 ps slow and would pad some 2,000 paths for nothing.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 check_placement
@@ -47,12 +49,17 @@ detailed_route \
 set violations [count_rule_violations $folder/drc.rpt]
 puts "route: $violations rule violations after detailed routing"
 
-# Repair setup and hold on the extracted wires, and route what changed. The
-# margin covers what sign-off's extraction reads worse at the fast corner.
+# Repair slew, setup and hold on the extracted wires, and route what
+# changed. Case analysis holds scan_en constant in both modes, which hides the
+# slew of its tree from the repair, so it is lifted for the slew repair alone.
+# The margins cover what sign-off's extraction reads worse.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_slack "after detailed routing"
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 6
 detailed_placement
@@ -75,6 +82,7 @@ save_stage route
 
 # Report the extracted layout
 extract_parasitics -for_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_arrivals
 report_clock_skew
 report_slack "after the repair on extracted wires"
