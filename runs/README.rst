@@ -57,13 +57,21 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 26,587
    * - ``r05_final_signoff``
-     - routed, whole sign-off, SIGNOFF PASS
+     - routed, whole sign-off, SIGNOFF PASS, stage balance missed
      - +26.3
      - 0
      - +10.6
      - 0
      - 0
      - 26,587
+   * - ``r06_balanced_signoff``
+     - routed, whole sign-off, SIGNOFF PASS, own scripts pass
+     - +19.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 26,587
 
-``signoff.csv`` holds the main figures of run 05. It is written by the
+``signoff.csv`` holds the main figures of run 06. It is written by the
 sign-off command's ``--record`` option; do not edit it by hand.
