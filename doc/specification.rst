@@ -469,8 +469,8 @@ mean clock arrival at the registers.
 Floorplan
 ---------
 
-The outline is a rectangle whose width is 1.6 times its height. It is sized
-at the floorplan so that cells and macros fill 52% of the core. With
+The outline is a rectangle whose width is 1.6 times its height. It was sized
+once, before RTL freeze, so that cells and macros fill 52% of the core. With
 ``TERMS = 4`` the cells take 5,728 um2 once the scan flip-flops are in, and
 the six SRAMs take 7,725 um2, so the core is (5,728 + 7,725) / 0.52 =
 25,870 um2, which rounds to whole rows and sites as 203.4 x 127.2 um. The die
@@ -480,6 +480,15 @@ The RTL is frozen with this outline: a core of 203.42 x 127.17 um and a die
 of 205.58 x 129.33 um, at 52% starting utilization and 1.6:1. After the
 freeze, every RTL change needs a reason from a report, a review or a failing
 test.
+
+The flow settings hold the frozen core as numbers, 3,767 sites of 0.054 um by
+471 rows of 0.27 um, and the margin of 1.08 um on each side gives the die. The
+floorplan no longer derives the outline from the netlist: it prints the
+utilization that the netlist gives in the frozen core (0.520 for the netlist
+of run 07), and a netlist change moves the utilization, never the outline.
+The specification's limits hold the die at 26,585 to 26,590 um2 (205.578 x
+129.33 um = 26,587 um2), and the sign-off configuration holds the core width
+and height as goals.
 
 .. list-table::
    :header-rows: 1

@@ -17,6 +17,7 @@ puts $record "cell_area $cell_area"
 puts $record "macro_area $macro_area"
 puts $record "core_width $core_width"
 puts $record "core_height $core_height"
+puts $record "utilization $utilization"
 close $record
 
 # Swap in the scan flops once the outline is fixed

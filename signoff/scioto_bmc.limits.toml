@@ -73,3 +73,10 @@ max = 10
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 4096
+
+# outline fixed at RTL freeze: 1.6:1 at 52% starting utilization,
+# die 205.58 x 129.33 um
+[[goal]]
+figure = "die_area_um2"
+min = 26585.0
+max = 26590.0

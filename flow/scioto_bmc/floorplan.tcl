@@ -7,7 +7,7 @@ set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
-# Size the core from the synthesized area
+# The frozen core, and the utilization that this netlist gives in it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,14 +19,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: frozen core %.3f x %.2f um (%d sites, %d rows), die %.3f x %.2f um" \
+  $core_width $core_height $core_sites $core_rows \
+  [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.3f (%.2f when the outline was frozen)" \
+  $cell_area $macro_area $utilization $core_utilization]
 
 set left $core_margin
 set bottom $core_margin

@@ -1,6 +1,14 @@
 # Scioto-BMC flow settings
 
-# Floorplan
+# Floorplan. The outline was frozen at RTL freeze and is given here in whole
+# sites and rows. It was derived once from the synthesized area at 52%
+# utilization and 1.6:1, as the specification's Floorplan section shows:
+# 3,767 sites of 0.054 um and 471 rows of 0.27 um make a core of
+# 203.418 x 127.17 um, and the margin makes a die of 205.578 x 129.33 um.
+# The floorplan reports the utilization that a netlist gives in this core and
+# never resizes it.
+set core_sites 3767
+set core_rows 471
 set core_utilization 0.52
 set core_aspect 1.6
 set core_margin 1.08
