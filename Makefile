@@ -94,10 +94,45 @@ ci:
 signoff: gds
 	status=0; \
 	$(MAKE) signoff-full || status=1; \
+	$(MAKE) lockup-links || status=1; \
 	$(MAKE) reports STAGE=final || status=1; \
 	$(MAKE) check-floorplan STAGE=place || status=1; \
+	$(MAKE) check-floorplan STAGE=final || status=1; \
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist XCHECK_NETLIST=$(FLOW)/final/$(DESIGN).v || status=1; \
 	exit $$status
+
+# Setup and hold of every chain link through a lockup latch in scan shift, at
+# SS and FF, on the final DEF with the parasitics of the whole sign-off run
+LOCKUP_DEF ?= $(FLOW)/final/$(DESIGN).def
+LOCKUP_SPEF ?= build/signoff-full/parasitics
+LOCKUP_DIR ?= build/checks/lockup_links
+
+.PHONY: lockup-links lockup-links-broken
+lockup-links:
+	rm -rf $(LOCKUP_DIR) && mkdir -p $(LOCKUP_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  LINK_CORNER=$$corner LINK_DEF=$(LOCKUP_DEF) LINK_SPEF=$(LOCKUP_SPEF)/$$corner.spef \
+	    $(OPENROAD) scripts/report_lockup_links.tcl > $(LOCKUP_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -q "^lockup_links: $$corner, .* 0 failures" $(LOCKUP_DIR)/$$corner.log || status=1; \
+	  grep "^scan_lockup\|^lockup_links" $(LOCKUP_DIR)/$$corner.log; \
+	done; \
+	echo "lockup-links: $$( ((status)) && echo FAIL || echo PASS ) on $(LOCKUP_DEF)"; \
+	exit $$status
+
+# Move one clk_reg lockup latch onto a clk_core leaf in a copy of the DEF; the
+# latch then holds nothing past clk_core's edge, and the check must fail.
+LOCKUP_BROKEN_DIR := build/checks/lockup_links_broken
+lockup-links-broken:
+	rm -rf $(LOCKUP_BROKEN_DIR) && mkdir -p $(LOCKUP_BROKEN_DIR)
+	python3 tests/lockup/move_latch_clock.py $(LOCKUP_DEF) $(LOCKUP_BROKEN_DIR)/$(DESIGN).def \
+	  | tee $(LOCKUP_BROKEN_DIR)/moved.txt
+	if $(MAKE) --no-print-directory lockup-links LOCKUP_DEF=$(LOCKUP_BROKEN_DIR)/$(DESIGN).def \
+	  LOCKUP_DIR=$(LOCKUP_BROKEN_DIR)/run; then \
+	  echo "lockup-links-broken: FAIL, the check passed with a latch on the wrong clock"; exit 1; fi
+	latch=$$(awk '{print $$2}' $(LOCKUP_BROKEN_DIR)/moved.txt); \
+	grep -q "^$$latch *in  hold  FAIL" $(LOCKUP_BROKEN_DIR)/run/SS.log
+	@echo "lockup-links-broken: PASS, the check failed on the moved latch"
 
 # Renew runs/signoff.csv from a whole run, after a change that moves the figures
 signoff-record: gds

@@ -2,9 +2,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# Clocks
-create_clock -name clk_core -period 10000 [get_ports clk_core]
-create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+# Clocks, both from the tester at 10 ns with their rising edges together
+create_clock -name clk_core -period 10000 -waveform {0 5000} [get_ports clk_core]
+create_clock -name clk_reg -period 10000 -waveform {0 5000} [get_ports clk_reg]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -49,16 +49,19 @@ set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr[*] re
 set_output_delay {*}$register -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# The two clocks come from separate tester pins. A chain passes from one to
-# the other only through a low-transparent lockup latch, which launches on the
-# falling edge and so holds its data half a period past the capturing edge.
-# Bound the crossings to that half period and drop hold. The functional
-# crossings of the register handshake fall under the same bound, and their
-# flops load scan data in this mode anyway.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Both clocks shift from the same tester timing, so the crossings between
+# them are timed as one clock, with setup and hold. A chain passes from one
+# domain to the other through a lockup latch on the clock that it leaves,
+# which holds the data half a period past the capturing edge.
+
+# Bound the register handshake's command and request crossings into clk_core
+# and drop their hold. They end on D pins, which the scan flops ignore while
+# scan_en is high, and the clk_core tree's later arrival would otherwise show
+# hold misses on paths that carry nothing in this mode. The crossings back
+# into clk_reg meet hold unaided and keep it.
+set handshake_core_ends [get_pins {u_reg_handshake.command_*/D u_reg_handshake.u_request_sync.stage_1*/D}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -to $handshake_core_ends
+set_false_path -hold -from [get_clocks clk_reg] -to $handshake_core_ends
 
 # The reset pins are asynchronous and reach only the first stage of their
 # synchronizers. Bound them to one shift period and drop hold. The input delays

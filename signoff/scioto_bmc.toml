@@ -1,10 +1,14 @@
 include = "signoff/scioto_bmc.limits.toml"
 design = "design.json"
 
+# The layout build; another is judged with -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/scioto_bmc.v"
-def = "build/flow/final/scioto_bmc.def"
-gds = "build/flow/final/scioto_bmc.gds"
+synth = "$flow/synth/scioto_bmc.v"
+def = "$flow/final/scioto_bmc.def"
+gds = "$flow/final/scioto_bmc.gds"
 
 # Modes
 [[mode]]
@@ -24,10 +28,10 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# The SRAMs' Liberty views charge 2.69 pJ a clock cycle and 129 uW of
+# leakage, which is 3.2 mW each at 1.125 GHz, so nothing is added to them.
 [power]
 workload = "test=workload"
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram_256x64 = 3.0
 
 # Scan ports in functional mode, idle while scan_en is low
 [[timing.port]]
