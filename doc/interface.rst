@@ -357,8 +357,22 @@ Scan
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, balanced to
 within one flip-flop of each other. ``scan_en`` high shifts every chain by one
-flip-flop on each clock edge. In shift mode both clocks run at 10 ns. A chain
-that passes from one clock domain to the other does so through a lockup latch,
-and no chain ends on the first stage of a synchronizer. ``scan_en`` is also the
-test enable of every clock gate, so every register is clocked while shifting.
-Hold ``scan_en`` low in functional mode.
+flip-flop on each clock edge. ``scan_en`` is also the test enable of every
+clock gate, so every register is clocked while shifting. Hold ``scan_en`` low
+in functional mode.
+
+In shift, drive ``clk_core`` and ``clk_reg`` from the same tester timing: a
+10 ns period, 50% duty cycle, with the rising edges of the two pins together
+at the block's boundary. Three chains pass between the clock domains, each
+through a lockup latch on the clock that it leaves, so data crosses half a
+period after the launching edge. This covers any skew between the two pins and
+the two clock trees of up to about 4.5 ns at either corner, and the shift
+timing is signed off with the two clocks in step. Apply ``scan_in`` and sample
+``scan_out`` within the 4 ns budgets of the sign-off configuration, against
+the mean clock arrival at the port registers. No chain ends on the first stage
+of a synchronizer.
+
+The kit's scan flip-flop has only an inverted output, so every flip-flop of a
+chain inverts the bit that it passes on. A bit that enters ``scan_in[i]`` leaves
+``scan_out[i]`` inverted if the chain holds an odd number of flip-flops and
+unchanged if the number is even.
