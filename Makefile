@@ -39,14 +39,23 @@ STAGE ?= place
 STAGE_DEF = $(FLOW)/$(STAGE)/$(DESIGN).def
 CHECK_ENV = FLOW_DIR=$(FLOW) STAGE=$(STAGE)
 
-.PHONY: check-design check-floorplan reports picture early
+.PHONY: check-design check-floorplan check-floorplan-broken reports picture early
 
 check-design: $(STAGE_DEF)
 	$(CHECK_ENV) $(OPENROAD) scripts/check_design.tcl 2>&1 | tee $(FLOW)/$(STAGE)/check_design.log
 	scripts/check_messages.sh $(FLOW)/$(STAGE)/check_design.log
 
+# The floorplan check runs on four pinned CPUs
+FLOORPLAN_CPUS ?= 0-3
+FLOORPLAN_OPENROAD := QT_QPA_PLATFORM=offscreen taskset -c $(FLOORPLAN_CPUS) openroad -no_init -no_splash -threads 4 -exit
+
 check-floorplan: $(STAGE_DEF)
-	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/$(STAGE)/check_floorplan.log
+	$(CHECK_ENV) $(FLOORPLAN_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/$(STAGE)/check_floorplan.log
+
+# Bad copies of the final stage under build/checks/floorplan_broken, each of
+# which the floorplan check must fail
+check-floorplan-broken: $(FLOW)/final/$(DESIGN).def
+	FLOW=$(FLOW) DESIGN=$(DESIGN) FLOORPLAN_CPUS=$(FLOORPLAN_CPUS) tests/floorplan/broken.sh
 
 # Each report fails on its own limit; all three run before the target fails.
 reports: $(STAGE_DEF)
