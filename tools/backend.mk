@@ -5,11 +5,12 @@
 BACKEND_CPUS ?= 9-14
 BACKEND_THREADS ?= 6
 PINNED := taskset -c $(BACKEND_CPUS)
-BACKEND_ROUTER := ROUTER_SETTINGS=tools/router_settings.tcl \
+ROUTER_SETTINGS ?= tools/router_settings.tcl
+BACKEND_ROUTER := ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
   $(PINNED) laypnr -threads $(BACKEND_THREADS) -no_splash -exit
 BACKEND_OPENROAD := QT_QPA_PLATFORM=offscreen \
   $(PINNED) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
-BACKEND_SCRIPTS := constraints/func.sdc flow/backend.tcl tools/router_settings.tcl
+BACKEND_SCRIPTS := constraints/func.sdc flow/backend.tcl $(ROUTER_SETTINGS)
 PYTHON ?= python3
 
 .PHONY: cts route finish gds pictures signoff-quick signoff-full
@@ -60,14 +61,24 @@ signoff-quick: $(FLOW)/final/$(DESIGN).gds
 signoff-full: $(FLOW)/final/$(DESIGN).gds
 	$(PINNED) signoff run signoff/$(DESIGN).toml --out build/signoff-full
 
-# Hand-off views: abstract, netlist, constraints, the GDS, and a timing view
-# and parasitics for each corner, each corner in a session of its own
+# Hand-off views: abstract, netlist, the GDS, a timing view and parasitics
+# for each corner and the constraints of each mode, each in a session of its
+# own. The mode constraints are copied once at the start, so that every
+# session reads the same text while they are being edited. The router's own
+# SDC of the final stage is left out, because it derates an SRAM library that
+# the design does not use and an integrator's timer cannot find.
 .PHONY: handoff
-handoff: $(FLOW)/final/$(DESIGN).gds flow/handoff.tcl
-	mkdir -p $(FLOW)/handoff
-	grep -v set_driving_cell constraints/func.sdc > $(FLOW)/handoff/view.sdc
+handoff: $(FLOW)/final/$(DESIGN).gds flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(FLOW)/handoff/inputs
+	rm -f $(FLOW)/handoff/view.sdc $(FLOW)/handoff/$(DESIGN).sdc
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW)/handoff/inputs/
+	grep -v set_driving_cell $(FLOW)/handoff/inputs/func.sdc > $(FLOW)/handoff/inputs/view.sdc
+	sha256sum $(FLOW)/handoff/inputs/*.sdc | tee $(FLOW)/handoff/inputs/sha256.txt
 	for corner in SS TT FF; do \
 	  FLOW_DIR=$(FLOW) VIEW_CORNER=$$corner $(BACKEND_ROUTER) -log $(FLOW)/handoff/$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
 	done
-	cp $(FLOW)/final/$(DESIGN).gds $(FLOW)/final/$(DESIGN).sdc $(FLOW)/handoff/
+	for mode in func shift; do \
+	  FLOW_DIR=$(FLOW) VIEW_CORNER=TT VIEW_MODE=$$mode $(BACKEND_ROUTER) -log $(FLOW)/handoff/$$mode.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	cp $(FLOW)/final/$(DESIGN).gds $(FLOW)/handoff/
 	ls -l $(FLOW)/handoff
