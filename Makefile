@@ -146,3 +146,57 @@ lockup-links-broken:
 # Renew runs/signoff.csv from a whole run, after a change that moves the figures
 signoff-record: gds
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff-full
+# ---------------------------------------------------------------------------
+# Hand-off views
+
+HANDOFF ?= $(FLOW)/handoff
+HANDOFF_CHECK ?= $(CHECKS)/handoff
+HANDOFF_PARTS ?= lef liberty sdc gds
+HANDOFF_TIMEOUT ?= 900
+HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_CHECK) HANDOFF_DEF=$(FLOW)/final/$(DESIGN).def
+HANDOFF_OPENROAD := QT_QPA_PLATFORM=offscreen taskset -c $(BACKEND_CPUS) openroad -no_init -no_splash -threads 1 -exit
+HANDOFF_STA := taskset -c $(BACKEND_CPUS) sta -no_init -no_splash -threads 1 -exit
+
+.PHONY: check-handoff check-handoff-broken
+
+# Read each view back in a session of its own. A part passes only on its own
+# PASS line, so that a crash or a time-out fails, and every part runs before
+# the target fails.
+check-handoff: $(FLOW)/final/$(DESIGN).def $(FLOW)/final/$(DESIGN).gds
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@status=0; failed=; \
+	run() { \
+	  log=$(HANDOFF_CHECK)/$$1.log; label=$$2; shift 2; \
+	  timeout $(HANDOFF_TIMEOUT) "$$@" 2>&1 | tee $$log; \
+	  grep -qx "$$label: PASS" $$log || { status=1; failed="$$failed $$label,"; }; \
+	}; \
+	for part in $(HANDOFF_PARTS); do \
+	  case $$part in \
+	    lef) run lef lef env $(HANDOFF_ENV) HANDOFF_PART=lef $(HANDOFF_OPENROAD) scripts/check_handoff.tcl ;; \
+	    liberty) \
+	      for corner in SS TT FF; do \
+	        run liberty_$$corner "liberty $$corner" env $(HANDOFF_ENV) HANDOFF_PART=liberty HANDOFF_CORNER=$$corner \
+	          $(HANDOFF_STA) scripts/check_handoff.tcl; \
+	      done; \
+	      run corners corners env $(HANDOFF_ENV) HANDOFF_PART=corners $(HANDOFF_STA) scripts/check_handoff.tcl ;; \
+	    sdc) \
+	      for mode in func shift; do \
+	        run sdc_$$mode "sdc $$mode" env $(HANDOFF_ENV) HANDOFF_PART=sdc HANDOFF_MODE=$$mode \
+	          $(HANDOFF_STA) scripts/check_handoff.tcl; \
+	      done ;; \
+	    gds) run gds gds taskset -c $(BACKEND_CPUS) $(PYTHON) scripts/check_handoff_gds.py \
+	      --handoff $(HANDOFF) --final $(FLOW)/final/$(DESIGN).gds ;; \
+	    *) echo "check-handoff: no part $$part"; status=1; failed="$$failed $$part," ;; \
+	  esac; \
+	done; \
+	if ((status)); then result="FAIL, failed:$${failed%,}"; else result=PASS; fi; \
+	echo "check-handoff: $$result on $(HANDOFF)" | tee $(HANDOFF_CHECK)/result.txt; \
+	exit $$status
+
+# Break one view at a time in copies, and require the check to fail on each
+# with the expected message. The final stage is up to date by then, so the
+# inner runs take it as it is.
+check-handoff-broken: $(FLOW)/final/$(DESIGN).def $(FLOW)/final/$(DESIGN).gds
+	HANDOFF=$(HANDOFF) HANDOFF_BROKEN=$(CHECKS)/handoff_broken PYTHON=$(PYTHON) tests/handoff/broken.sh \
+	  FLOW=$(FLOW) BACKEND_CPUS=$(BACKEND_CPUS) \
+	  -o $(FLOW)/final/$(DESIGN).def -o $(FLOW)/final/$(DESIGN).gds
