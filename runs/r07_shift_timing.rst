@@ -81,10 +81,23 @@ The worst at each corner:
      - +4,782 / +5,118
 
 The way out has about half a shift period of margin each way, as a
-low-transparent latch on the leaving clock should give. The script times with
-``scan_en`` free, because OpenSTA passes no rising edge through a clock gate
-whose test enable is held at 1, which left the link into the gated capture
-registers untimed in a first try. ``make lockup-links-broken`` moves one
+low-transparent latch on the leaving clock should give.
+
+A first try left the link out of ``scan_lockup_1_459`` into the gated capture
+registers untimed ("no timed path"). OpenSTA passes no rising edge through a
+clock gate whose test enable is held at 1, and the shift constraints held
+``scan_en`` at 1 by case analysis on the port. The sign-off command times
+such registers in its own way, but an integrator's OpenSTA session on the
+hand-off constraints left 3,990 shift endpoints unconstrained. The shift
+constraints now hold the SE pins of the scan flops at 1 instead, and time
+``scan_en`` as an input with the same 4 ns budget as ``scan_in``, which the
+sign-off configuration states as a port budget of the shift mode. The clock
+gates then pass the clock in every timer, and the sign-off command's
+``slack``, ``clocks``, ``constrained``, ``exceptions`` and ``sdc`` checks
+pass with it (27,808 timed endpoints, four more than before, which are the
+clock gates' test-enable pins).
+
+``make lockup-links-broken`` moves one
 ``clk_reg`` latch onto a ``clk_core`` clock leaf in a copy of the DEF, and the
 check fails there as it should::
 

@@ -33,12 +33,6 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 
-# Free scan_en again. OpenSTA passes no rising edge through a clock gate
-# whose test enable is held at 1, which would leave the gated registers
-# untimed. The links below end on SI pins and pass only the latches, so the
-# case analysis changes none of their arcs.
-unset_case_analysis [get_ports scan_en]
-
 # Time each latch's way in from the flop that launches into it, and its way
 # out to the flop of the other domain that captures from it
 proc worst {side args} {

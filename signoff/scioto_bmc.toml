@@ -63,6 +63,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# The scan enable in shift, which opens the clock gates, timed like scan_in
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 # Functional ports in shift mode keep their functional budgets
 [[timing.port]]
 name = "adc_*"
