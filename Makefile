@@ -104,6 +104,7 @@ signoff: gds
 	status=0; \
 	$(MAKE) signoff-full || status=1; \
 	$(MAKE) lockup-links || status=1; \
+	$(MAKE) power-breakdown risks || status=1; \
 	$(MAKE) reports STAGE=final || status=1; \
 	$(MAKE) check-floorplan STAGE=place || status=1; \
 	$(MAKE) check-floorplan STAGE=final || status=1; \
@@ -128,6 +129,24 @@ lockup-links:
 	done; \
 	echo "lockup-links: $$( ((status)) && echo FAIL || echo PASS ) on $(LOCKUP_DEF)"; \
 	exit $$status
+
+# Power of the whole run by kind of cell, an estimate with the SRAMs' views
+.PHONY: power-breakdown risks
+power-breakdown:
+	mkdir -p build/checks
+	python3 scripts/power_breakdown.py build/signoff-full | tee build/checks/power_breakdown.rpt
+
+# The specification's known risks on the routed layout: the worst sample port
+# paths with their wire, and the cells and congestion in the SRAM channels
+risks:
+	mkdir -p build/checks/risks
+	for corner in SS FF; do \
+	  RISK_CORNER=$$corner RISK_DEF=$(LOCKUP_DEF) RISK_SPEF=$(LOCKUP_SPEF)/$$corner.spef \
+	    RISK_CONGESTION=$(FLOW)/route/congestion.rpt \
+	    $(OPENROAD) scripts/report_risks.tcl > build/checks/risks/$$corner.log 2>&1 || exit 1; \
+	  grep -q "^report_risks: done" build/checks/risks/$$corner.log || exit 1; \
+	  grep "^adc\|^ddc\|^channel" build/checks/risks/$$corner.log; \
+	done
 
 # Move one clk_reg lockup latch onto a clk_core leaf in a copy of the DEF; the
 # latch then holds nothing past clk_core's edge, and the check must fail.
