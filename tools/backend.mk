@@ -82,3 +82,10 @@ handoff: $(FLOW)/final/$(DESIGN).gds flow/handoff.tcl constraints/func.sdc const
 	done
 	cp $(FLOW)/final/$(DESIGN).gds $(FLOW)/handoff/
 	ls -l $(FLOW)/handoff
+
+# Crosstalk estimate of the routed stage, by the router's coupling model,
+# which the sign-off command's timing does not have
+.PHONY: crosstalk
+crosstalk: $(FLOW)/route/$(DESIGN).def
+	FLOW_DIR=$(FLOW) XTALK_STAGE=route $(BACKEND_ROUTER) -log $(FLOW)/route/crosstalk.log tools/crosstalk_estimate.tcl > /dev/null
+	grep -A4 "^== route with coupling" $(FLOW)/route/crosstalk.log
