@@ -8,6 +8,7 @@ if {[info exists ::env(ROUTER_SETTINGS)]} {
 }
 set ::clock_tree_built 1
 read_constraints
+time_with_coupling
 set_layers
 set folder $flow_dir/route
 file mkdir $folder
@@ -76,6 +77,10 @@ puts "route: $antenna_nets antenna violations"
 if {$antenna_nets > 0} {
   error "route: antenna violations are left after detailed routing"
 }
+
+repair_routed_wires $platform
+set violations [count_rule_violations $folder/drc.rpt]
+puts "route: $violations rule violations after the routed repair"
 
 # Save before the wires are extracted again, which drops the router's patches
 save_stage route
