@@ -410,8 +410,10 @@ Memories
 memory, and ``TERMS = 2`` also drops ``u_hist_2``. Each SRAM sits behind a
 wrapper, so its macro instance is ``u_ram`` inside the wrapper. The kit's SRAM
 views are abstract and typical only, so every timing, power and IR figure
-that rests on them is an estimate. Each SRAM is taken as 3 mW for the power
-and IR analysis. Their contents are undefined at power-up, which is why the
+that rests on them is an estimate. The power and IR analysis takes each SRAM
+at full rate, as the requirements model it. The SRAMs' Liberty views charge
+2.69 pJ a clock cycle and 129 uW of leakage, which is 3.2 mW each at
+1.125 GHz, so the sign-off configuration adds nothing to them. Their contents are undefined at power-up, which is why the
 calibration control clears the profile memory after every core reset.
 
 The SRAMs have a clock-to-output delay of 218 ps, and setup and hold times of
