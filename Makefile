@@ -75,10 +75,14 @@ early: $(FLOW)/place/$(DESIGN).def
 # ---------------------------------------------------------------------------
 # Model, vectors and the sign-off command's function checks
 
-.PHONY: model cases cases-check function ci signoff signoff-record
+.PHONY: model excitation cases cases-check function ci signoff signoff-record
 
 model:
 	python3 model/check_model.py
+
+# The calibration loop on named inputs, single-threaded, about two minutes
+excitation:
+	python3 model/excitation.py
 
 cases:
 	python3 model/gen_cases.py

@@ -221,6 +221,19 @@ below 1.125 GHz, so that direction converges more slowly. Under a single tone th
 stay bounded, because the update holds each term inside its range and keeps its
 common mode, but they do not converge to the mismatch.
 
+The bit-exact model shows these cases and two that the reasoning above does
+not predict (``make excitation``: seed 1, STEP 7, 300 iterations, the
+workload case's mismatch). Three tones and two tones below 1.125 GHz take the
+images from about -50 dBc to about -60 dBc and hold them there, with 31% and
+43% of the mismatch left, so two tones served as well as three in this run. A
+broadband signal below 1.125 GHz takes the images from -48.5 to -56.8 dBc in
+20 iterations, but the coefficients then drift along the weak third-derivative
+direction and the images return to -48.9 dBc by iteration 300. A flat band to
+4.5 GHz and tones spread to 3.3 GHz raise the images by 12 to 17 dB, and a
+single tone raises them by 4 dB. On a broadband input the host should
+therefore freeze the loop once the images stop falling, and on an input with
+content above the group rate it should freeze and load a stored profile.
+
 Iteration
 ~~~~~~~~~
 
