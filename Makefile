@@ -169,6 +169,7 @@ lockup-links-broken:
 # Renew runs/signoff.csv from a whole run, after a change that moves the figures
 signoff-record: gds
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff-full
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 

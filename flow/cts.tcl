@@ -260,7 +260,7 @@ proc skewed_register {name} {
 }
 # Give each buffer at most eight clock pins, to keep the sign-off's 60 ps of
 # clock slew at the typical corner
-set skew_buffer BUFx4f_ASAP7_75t_L
+set skew_buffer BUFx3_ASAP7_75t_L
 set skew_group 8
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set skewed_nets 0
