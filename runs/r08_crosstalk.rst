@@ -65,9 +65,9 @@ It was judged at global route first, then through detailed routing:
      - 14,567 um2
      - 14,859 um2
 
-Timed with the coupling model at the end of the routing stage, five
-``clk_core`` endpoints still miss setup at SS, and hold is met at both
-corners:
+Timed with the coupling model at the end of the routing stage, with the
+stage skew buffers of run 06, five ``clk_core`` endpoints still miss setup at
+SS, and hold is met at both corners:
 
 .. code-block:: text
 
@@ -95,14 +95,14 @@ same DEF that the committed scripts build) passed every check but two.
 ``record`` failed because the figures moved, and ``exceptions`` failed
 because the shift constraints were edited while the run was reading them.
 A run of ``--only sdc,constrained,exceptions`` on the finished constraints
-passed. The layout was kept, and run 09 signs it off from a clean checkout.
+passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Sign-off figure
      - Run 06
-     - Run 08
+     - Coupling in view, BUFx4f
    * - setup slack, func, SS
      - +19.6 ps
      - +25.5 ps
@@ -119,6 +119,63 @@ passed. The layout was kept, and run 09 signs it off from a clean checkout.
      - 63.5 mW, 1.43% (18 mW counted twice)
      - 46.4 mW, 1.27%
 
+Stage balance
+-------------
+
+The project's stage report on this layout then missed the specification's
+stage balance::
+
+    B            809                   186.4  u_weighted_sum.g_lane\[0\].g_b_row\[0\].row_q\[14\]$_DFF_P_
+    A2           585                    61.3  u_regressor.g_term\[2\].g_lane\[2\].regressor_q\[14\]$_DFF_P_
+    spread of A1..C: 125.1 ps (limit 120)
+
+The coupling-aware repair had gained on every stage, and most on stage B,
+whose short compressor paths cost little to speed up. An area recovery round
+in the routed repair (``-recover``) was tried and changed nothing, because
+the repair's worst slack under the coupling model was negative. The clock
+tree already delays the stage A2 and coefficient bank registers, which launch
+stage B, behind one buffer for each eight clock pins (run 06). That buffer is
+now a BUFx3 in place of a BUFx4f, which moves about 10 ps more from stage B to
+stage A2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst setup slack at SS (ps)
+     - P
+     - A1
+     - A2
+     - B
+     - C
+     - Spread A1 to C
+   * - run 06
+     - +22.6
+     - +69.4
+     - +56.0
+     - +149.5
+     - +64.5
+     - 93.5
+   * - coupling in view, BUFx4f
+     - +37.5
+     - +77.4
+     - +61.3
+     - +186.4
+     - +83.7
+     - 125.1
+   * - coupling in view, BUFx3 (kept)
+     - +28.6
+     - +76.1
+     - +55.2
+     - +169.3
+     - +76.9
+     - 114.2
+
+On the kept layout the router's coupling estimate is -10.5 ps of setup at SS
+(total -39.1 ps) and +7.6 ps of hold at FF, and the sign-off command's slack,
+electrical and clocks checks pass (setup +22.3 ps, hold +12.1 ps, clock slew
+36.5 ps, port skew 21.9 ps). Run 09 signs this layout off from a clean
+checkout.
+
 The sign-off command does not analyze crosstalk, so the coupling figures
 above are the router's estimate alone. Crosstalk is therefore not signed
-off. The integration notes state the estimate and the five endpoints.
+off. The integration notes state the estimate of the kept layout.
