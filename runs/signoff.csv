@@ -2,16 +2,16 @@ name,figure,value
 scioto_bmc,bench_iteration_cycles,1313
 scioto_bmc,bench_latency_cycles,6
 scioto_bmc,bench_samples_per_cycle,8
-scioto_bmc,cell_area_um2,6724.62
+scioto_bmc,cell_area_um2,7079.51
 scioto_bmc,core_area_um2,25868.7
 scioto_bmc,die_area_um2,26587.4
-scioto_bmc,excepted_endpoints,340
-scioto_bmc,exceptions,14
-scioto_bmc,hold_slack_ns,0.00985
-scioto_bmc,max_delays_ns,15.8888
+scioto_bmc,excepted_endpoints,260
+scioto_bmc,exceptions,12
+scioto_bmc,hold_slack_ns,0.012142
+scioto_bmc,max_delays_ns,10.8888
 scioto_bmc,period_ns,0.8888
-scioto_bmc,power_mw,63.4733
-scioto_bmc,setup_slack_ns,0.019632
+scioto_bmc,power_mw,46.2565
+scioto_bmc,setup_slack_ns,0.02225
 scioto_bmc,synth_cells,39263
-scioto_bmc,timed_endpoints,27804
-scioto_bmc,wire_length_um,378609
+scioto_bmc,timed_endpoints,27808
+scioto_bmc,wire_length_um,378432

@@ -1,0 +1,540 @@
+Scioto-BMC integration notes
+============================
+
+Scioto-BMC equalizes the bandwidth mismatch between the eight sub-converters
+of an eight-way interleaved 9 GS/s ADC and keeps that correction calibrated in
+the background. You place it as one flat ASAP7 hard macro, ``scioto_bmc``,
+between the ADC's retiming flops and the downconverter. Each cycle of
+``clk_core`` (1.125 GHz, 888.8 ps) it takes eight 12-bit samples on the west
+edge and delivers eight corrected 14-bit samples on the east edge 6 cycles
+later, with no stall. A host on the register port (``clk_reg``, 200 MHz,
+asynchronous) freezes the loop, reads the coefficients and loads stored
+profiles. The block holds six SRAMs and has two modes, ``func`` and
+``shift``.
+
+The ports, the register map and the handshake are defined in the Scioto-BMC
+interface specification, and the arithmetic, the calibration sequence and
+the resets in the Scioto-BMC specification. These notes cover what you need
+at the chip level.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the routed layout if it is missing or out of date and
+then writes every view into ``build/flow/handoff``. The timing view and
+parasitics of each corner are written in a separate session of the
+place-and-route tool with only that corner's libraries loaded, because a view
+written with several corners loaded takes the slow corner's delays. The views
+are timed with the built clock tree and freshly extracted parasitics, from the
+functional constraints without their port driving cell, which the view would
+otherwise count into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``scioto_bmc.lef``
+     - abstract: outline, signal and supply pins, obstructions
+   * - ``scioto_bmc.gds``
+     - layout of the routed block, in which the six SRAM cells are empty
+       because the kit has no SRAM layout
+   * - ``scioto_bmc.v``
+     - netlist of the routed block, without fillers, decaps and taps
+   * - ``scioto_bmc_func.sdc``, ``scioto_bmc_shift.sdc``
+     - each mode's constraints as the timer resolved them on the routed
+       block, with the port budgets written as delays against a register
+       inside the block, so they apply to the netlist with its parasitics
+   * - ``scioto_bmc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing view of the functional mode at each corner, with setup and
+       hold arcs on ``scan_en`` as well
+   * - ``scioto_bmc_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed block at each corner, for a flat analysis
+   * - ``inputs/``
+     - the constraints as they were read, with their checksums
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+The kit's SRAM views are abstract and typical only, and the same SRAM timing
+file is read at every corner. Every timing figure through an SRAM and the SRAM
+power are therefore estimates. Every port of the block is registered, so no
+port arc of the timing views passes through an SRAM. What rests on the SRAM
+views is the block's internal timing to and from the six SRAMs, which
+sign-off derates by 10% instead of 5%, and the SRAM share of the power and IR
+drop below. The kit has one set of extraction rules, so the three SPEF files
+carry practically the same parasitics.
+
+Note that the timing views cover the functional mode only. The shift mode is
+signed off inside the block and is described by its SDC alone. With both
+clocks timed together, run 07 gave +4.64 ns of setup slack at SS and +9.9 ps
+of hold at FF in shift on the run 06 layout. You must merge the SRAM layouts
+into the GDS before any layout check of the chip.
+
+The views described here were written by ``make handoff`` from the layout of
+run 09, the clean sign-off of release 1.0, and read back by ``make
+check-handoff``. Run 10 records what that check read and compared.
+
+Abstract
+--------
+
+The figures below are read from the abstract that ``make handoff`` wrote from
+the run 09 layout. Its 310 pins were compared with that layout's DEF by name,
+direction, layer and rectangle (run 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (the macro's size)
+     - 205.578 x 129.33 um
+   * - core
+     - 203.418 x 127.17 um, 1.08 um inside each die edge
+   * - signal pins
+     - 0.024 um wide and 0.084 um deep, on the die edge
+   * - supply pins
+     - ``VDD`` and ``VSS`` on M9, ten straps each
+   * - routing inside
+     - signals on M2 to M7, power grid on M1, M2, M5, M6, M8 and M9
+   * - obstructions
+     - the whole die on M1 to M9, and on the threshold-voltage layers (LVTN,
+       LVTP, RVTN, RVTP, SLVTN, SLVTP)
+
+Every metal layer is obstructed over the whole die, so your top-level routes
+must go around the macro on every layer. You reach it only at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Positions (um)
+   * - west
+     - M4
+     - ``adc_data[0]`` to ``adc_data[47]``, ``clk_core``, ``adc_valid``,
+       ``adc_data[48]`` to ``adc_data[95]``, from south to north
+     - y = 1.308 to 43.980, ``clk_core`` at 22.428, all south of the SRAM
+       row
+   * - east
+     - M4
+     - ``ddc_data[0]`` to ``ddc_data[55]``, ``ddc_valid``, ``ddc_data[56]``
+       to ``ddc_data[111]``, from south to north
+     - y = 1.644 to 127.692, ``ddc_valid`` at 64.668
+   * - north
+     - M5
+     - ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[9]``,
+       ``reg_wdata[0]`` to ``[31]``, ``clk_reg``, ``rst_reg_n``,
+       ``reg_ack``, ``reg_rdata[0]`` to ``[31]``, from west to east
+     - x = 2.172 to 14.988, west of the profile SRAM (which starts at
+       x = 17.064)
+   * - south
+     - M5
+     - ``scan_in[i]`` and ``scan_out[i]`` in the i-th of eight equal slices
+       from the west, ``scan_en`` and ``rst_core_n`` at the middle
+     - ``scan_in[0]`` at 7.452, ``scan_out[7]`` at 198.156, ``scan_en`` at
+       101.772, ``rst_core_n`` at 103.788
+
+The lanes of ``adc_data`` (12 bits each) and ``ddc_data`` (14 bits each)
+therefore run in order from south to north on both edges. The supply straps
+run the full height of the core, from y = 1.071 to 128.259 um, and are 1.6 um
+wide on a 21.6 um pitch. The ``VDD`` straps start at x = 8.88 um and each
+``VSS`` strap lies 3.2 um west of a ``VDD`` strap, the first at x = 5.68 um.
+
+Clocks and port timing
+----------------------
+
+``clk_core`` is the ADC's sample clock divided by eight. It enters on the
+west edge at the middle of the ADC pins and clocks the whole datapath and the
+calibration. ``clk_reg`` clocks only the register port and is asynchronous to
+``clk_core``. The register handshake is the only path between the two.
+
+Every budget counts from the mean arrival of the clock at the block's port
+registers (called L below), not from the clock pin, as the constraints state
+it with ``set_input_delay`` and ``set_output_delay``. The port registers of
+each clock lie within 20.7 ps of that mean (run 06).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Left inside the block
+   * - ``adc_valid``, ``adc_data``
+     - 0 to 580 ps input delay
+     - 284 ps
+   * - ``ddc_valid``, ``ddc_data``
+     - 0 to 400 ps output delay
+     - 464 ps
+   * - ``reg_*``, both ways
+     - 0 to 2.5 ns against ``clk_reg``
+     - 2.475 ns
+
+For these budgets to hold, your ADC retiming flops must launch, and your
+downconverter must capture, on the rising edge of ``clk_core`` delayed by L
+from the edge at the block's clock pin. The ADC's data must change at the
+``adc_*`` pins no earlier than L and no later than L + 580 ps after each
+rising edge at ``clk_core``. The downconverter captures on the next edge, at
+L + 888.8 ps, and may spend up to 400 ps of that cycle on its wire and setup.
+Its hold time must be covered by its own wire delay. A launch clock that leads
+L gains the same time on setup and loses it on hold, and a capture clock that
+lags L does the same. In practice, you balance your top-level clock tree with
+the macro's clock pin taken as a sink whose insertion delay is L at each
+corner. The timing views give the same information as arcs from the clock
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - L of ``clk_core``, run 06
+     - L of ``clk_core``, final run
+     - L of ``clk_reg``, run 06
+   * - SS
+     - 295 ps
+     - @@CLK_CORE_L_SS@@
+     - 88 ps
+   * - TT
+     - 217 ps
+     - @@CLK_CORE_L_TT@@
+     - 64 ps
+   * - FF
+     - 172 ps
+     - @@CLK_CORE_L_FF@@
+     - 51 ps
+
+The constraints model every input as driven by a ``BUFx2_ASAP7_75t_L`` and
+every output as loading 4 fF. The register port follows the same rules
+against ``clk_reg``, with its data changing between L and L + 2.5 ns of
+``clk_reg`` and captured at the next edge.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each one enters
+every clock domain that it resets through a two-flop synchronizer, so both
+clocks must run while either reset is asserted. The datapath registers have
+no reset, and the outputs are undefined until the resets have acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles (7.2 ns)
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles (20 ns)
+
+At power-up, assert both with both clocks running, hold each for at least its
+minimum, and release them. The specification sets no order between the two.
+A register request raised while the core is still in reset waits and is served
+once the core has left it.
+
+Each reset can also be used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Sample ports
+     - Register port
+     - Calibration
+   * - ``rst_core_n``
+     - ``ddc_valid`` low and ``ddc_data`` zero until the first accepted
+       group (``E0 + 3``) has passed the pipeline, where ``E0`` is the first
+       edge that samples the pin high
+     - service is held off. A request that is open is neither acknowledged
+       nor lost and is served once after the core leaves reset. CONTROL
+       writes and PROFILE accesses also wait for the clear and load, which
+       end when the loop enters CAPTURE at edge ``E0 + 269``
+     - CONTROL returns to FREEZE 0, PROFILE 0 and STEP 7, the bank to zero,
+       and all 32 profiles are cleared. The loop starts again by itself
+   * - ``rst_reg_n``
+     - no effect
+     - ``reg_ack`` low and ``reg_rdata`` zero from the third ``clk_reg``
+       edge after assertion to the third edge after release. The core sees
+       the request fall, and a write it had accepted has taken effect.
+       Repeat any transfer that was not acknowledged
+     - no effect
+
+The Resets section of the specification gives the cycle-by-cycle sequence,
+and the interface specification's section on resets in a transfer gives every
+case at the register port.
+
+Register port
+-------------
+
+Every transfer is a four-phase handshake on ``clk_reg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - You
+     - The block
+   * - 1
+     - drive ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and
+       raise ``reg_req`` in the same or a later cycle
+     -
+   * - 2
+     - hold all four stable
+     - raises ``reg_ack`` and in the same cycle loads ``reg_rdata`` with the
+       read data, or with zero for a write
+   * - 3
+     - lower ``reg_req`` once you see ``reg_ack`` high
+     -
+   * - 4
+     - raise the next ``reg_req`` only once you see ``reg_ack`` low
+     - lowers ``reg_ack``
+
+``reg_rdata`` keeps its value until the next acknowledge. A plain register
+read takes about 5 ``clk_reg`` cycles from request to acknowledge. Accesses
+that meet the calibration control take longer, but the core serves every
+request within 300 ``clk_core`` cycles of seeing it, plus the synchronizer
+cycles. A request that you lower before its acknowledge is a protocol error.
+The interface specification's Register map section lists the registers.
+
+Calibration in use
+------------------
+
+After a core reset the loop runs by itself, unfrozen, from profile 0 (all
+coefficients zero) with STEP 7. Each iteration captures 256 rows, correlates
+them and steps every coefficient, in 1,313 cycles (1.17 us). Every update is
+written back to the active profile, so after each write-back that profile
+holds the bank.
+
+The loop reduces the interleave images when the signal lies mainly below the
+group rate (1.125 GHz). With four terms it needs at least three tones, none
+the mirror image of another about a multiple of the group rate, or a
+broadband signal. Content higher in the band can make it raise the images,
+and under a single tone the coefficients stay bounded but do not converge to
+the mismatch. The specification's Excitation section gives the reasons.
+
+The bit-exact model shows this on the mismatch of the workload case. Images
+are the total power in the image bins over the signal power, and each "after"
+reading is averaged over the ten updates that end at that iteration. The
+mismatch left compares the bank with the lanes' bandwidth mismatch over 0 to
+1.125 GHz (100% with no correction, 1.6% for the least-squares bank), and
+50% or less counts as converged toward the mismatch.
+
+.. list-table:: Calibration on named inputs (model/excitation.py, seed 1, STEP 7, 300 iterations)
+   :header-rows: 1
+
+   * - Input
+     - Images before (dB)
+     - After 20
+     - After 300
+     - Images
+     - Mismatch left after 300
+     - Coefficients
+   * - three tones below 1.125 GHz (144, 392, 882 MHz)
+     - -50.8
+     - -61.9
+     - -60.3
+     - fell
+     - 31%
+     - toward the mismatch
+   * - broadband below 1.125 GHz (256 tones)
+     - -48.5
+     - -56.8
+     - -48.9
+     - fell, drifted up
+     - 94%
+     - bounded only
+   * - flat band to 4.5 GHz (256 tones)
+     - -38.7
+     - -37.1
+     - -21.2
+     - rose
+     - 503%
+     - bounded only
+   * - six tones from 392 MHz to 3.3 GHz
+     - -39.3
+     - -40.4
+     - -26.7
+     - fell, then rose
+     - 331%
+     - bounded only
+   * - single tone (648 MHz)
+     - -48.6
+     - -46.3
+     - -44.2
+     - rose
+     - 177%
+     - bounded only
+   * - two tones (392, 648 MHz)
+     - -50.2
+     - -60.6
+     - -60.6
+     - fell
+     - 43%
+     - toward the mismatch
+
+Note two results that the specification's Excitation section does not
+describe. On the broadband input the images fell by 8 dB in 20 iterations and
+then drifted back to within 0.4 dB of their start by iteration 300. The two
+tones moved the coefficients toward the mismatch about as far as the three
+tones did (43% and 31% left), although the specification expects one
+combination of the odd terms to stay unseen with two tones. Run ``make
+excitation`` to repeat the table (about two minutes on one core).
+
+The block does not detect the band of its input, so your system must decide
+from what it knows of the signal. The Freeze and profiles section of the
+specification defines the following actions.
+
+- On an input with content above 1.125 GHz, or with fewer than three tones,
+  write CONTROL with FREEZE 1 and the number of a stored profile. Once that
+  write is acknowledged, the bank holds the profile and no update starts.
+- To keep the bank that the loop has reached, write CONTROL with FREEZE 1 and
+  the active profile. Write-back keeps that profile equal to the bank, so the
+  same coefficients are reloaded unless you have written those rows meanwhile.
+  In the model run, the images after 20 iterations were as low as after 300,
+  or lower, on every input below 1.125 GHz with two or more tones.
+- To resume calibration, write CONTROL with FREEZE 0 and the profile to start
+  from. Its rows then take every update.
+- To store a profile, write its 8 rows through PROFILE, with term 3 of each
+  row written to PROFILE_HIGH before the row. Write rows of a profile that is
+  not active, or freeze first, because a write to the active profile while
+  the loop runs changes only the memory and the next write-back overwrites it.
+- A core reset clears all 32 profiles and CONTROL. Keep your profiles in the
+  host and write them again after every core reset.
+- COEF reads of several coefficients can mix two iterations unless FREEZE is
+  set.
+
+Power and IR drop
+-----------------
+
+The figures below come from the sign-off power analysis of the final run on
+the testbench's workload (``clk_core`` at 888.8 ps, ``clk_reg`` at 5 ns,
+functional mode, TT), with parasitics extracted from the layout. They are
+estimates, because the SRAM figures rest on the kit's typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Note
+   * - SRAMs (six)
+     - @@POWER@@
+     - from the SRAMs' own typical-only views (3.2 mW each at 1.125 GHz),
+       with nothing added
+   * - clock trees
+     - @@POWER@@
+     -
+   * - registers
+     - @@POWER@@
+     -
+   * - logic
+     - @@POWER@@
+     -
+   * - total
+     - @@POWER@@
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static IR drop
+     - Limit
+   * - ``VDD``
+     - @@POWER@@
+     - 3% (21 mV at 0.70 V)
+   * - ``VSS``
+     - @@POWER@@
+     - 3%
+
+The drop is static, fed at the ten M9 straps of each rail as ideal supplies.
+Your own grid's drop to those straps comes on top.
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched
+by location after placement and balanced to within one flop. In run 06 chains
+0 to 6 hold 817 flops each and chain 7 holds 816. ``scan_en`` is also the test
+enable of every clock gate, so every register shifts. The SRAM contents are
+not on the chains. Hold ``scan_en`` low in functional mode.
+
+.. FIGURES: shift
+
+In shift mode you drive ``scan_en`` high and both clocks from the tester at
+the same 10 ns period and in the same phase, with their rising edges together
+at the pins. Where a chain passes from one clock domain to the other (three
+chains do), it does so through a lockup latch on the clock that it leaves,
+which passes the data on half a period after the launching edge. Skew between
+the two pins and the two clock trees, up to the amount that the interface
+specification's Scan section gives, therefore does not disturb the shift. No
+chain ends on the first stage of a synchronizer. Change ``scan_in`` between L
+and L + 4 ns after each rising edge of ``clk_core``, and strobe ``scan_out``
+between L + 6 ns after the edge and L after the next edge. These windows
+follow from the shift budgets of 4 ns each way, which count from the mean
+``clk_core`` arrival because every chain begins and ends on a ``clk_core``
+flop. ``scan_en`` is timed in shift like ``scan_in``, with a 4 ns budget
+against the same mean arrival, because it is also the test enable of the clock
+gates. Change it in the same window as ``scan_in``. Scan capture at the
+functional clock is not constrained, so take the capture cycle at the shift
+period.
+
+The kit's scan flop has only an inverted output, so every stage inverts. A
+chain's output is its input delayed by the chain's length and inverted when
+the chain holds an odd number of inverting stages. In run 06 chains 0 to 6
+invert and chain 7 does not. Take each chain's length and polarity for your
+patterns from the chain report of the final netlist, which ``make
+scan-shift`` writes to ``build/checks/scan_shift/chains.rpt``.
+
+What was not checked
+--------------------
+
+The items below were not checked by the sign-off command or by the project's
+own scripts. The notes of run 06's sign-off report and the sign-off
+command's help texts are the sources.
+
+- The hand-off Liberty and SPEF views are not compared with sign-off's own
+  timing of the layout, because the configuration lists no view to rebuild
+  and compare. The view writer also warned that it leaves out exceptions with
+  ``-through`` or ``-to``, so the views may be tighter than the block.
+- Every figure through an SRAM is an estimate, because the kit's SRAM views
+  are abstract and typical only. DRC and LVS take the SRAMs as their LEF pins.
+- Crosstalk. The sign-off command's timing has no coupling between wires,
+  so crosstalk is not signed off. The layout is routed and repaired with the
+  router's coupling model in view, and 60 nets that their neighbours throw
+  were given buffers. Timed by that model alone (``make crosstalk``), the
+  routed stage of run 09 has @@XTALK@@. Treat those paths as the ones at risk
+  if your chip-level analysis includes crosstalk.
+- Clock-domain crossings are judged by structure only. Gray coding, pulse
+  width, data stability, reconvergence, reset-domain crossings, scan paths
+  and the inside of macros are not judged, and the shift mode was not
+  searched.
+- The equivalence proofs compare the functional mode only (``scan_en`` at 0)
+  and do not compare ``scan_out``. They do not judge glitches, delays or the
+  power-up state. In run 06, 18 of 20,617 compare points against the RTL rest
+  on random simulation instead of proof.
+- Scan capture is neither constrained nor simulated, and the shift
+  simulation runs with zero delays. No test patterns were generated and no
+  fault coverage was measured.
+- The power leaves out glitches, because the activity comes from a simulation
+  without cell delays. IR drop is static, and current density is not judged.
+- The DRC deck ran on 55 of the die's 273 windows in run 06, and 29,761
+  markers in 14 rules that stock blocks also break were not judged.
+- The kit has no LVS deck. The layout's metal and vias were traced to the
+  cells' pins, and no device was extracted.
+- The kit has no antenna rules, so no antenna check was made.
+- One set of extraction rules serves the slow and the fast corner, and nets
+  with a non-default rule were held to the LEF's spacing, not to that rule's.
