@@ -146,7 +146,7 @@ risks:
 	mkdir -p build/checks/risks
 	for corner in SS FF; do \
 	  RISK_CORNER=$$corner RISK_DEF=$(LOCKUP_DEF) RISK_SPEF=$(LOCKUP_SPEF)/$$corner.spef \
-	    RISK_CONGESTION=$(FLOW)/route/congestion.rpt \
+	    RISK_CONGESTION=$(FLOW)/route/congestion.rpt RISK_ROUTE_LOG=$(FLOW)/route/route.log \
 	    $(OPENROAD) scripts/report_risks.tcl > build/checks/risks/$$corner.log 2>&1 || exit 1; \
 	  grep -q "^report_risks: done" build/checks/risks/$$corner.log || exit 1; \
 	  grep "^adc\|^ddc\|^channel" build/checks/risks/$$corner.log; \

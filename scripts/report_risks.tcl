@@ -40,7 +40,15 @@ set dbu [$block getDbUnitsPerMicron]
 proc path_wire {path_end} {
   set length 0
   set nets {}
-  foreach pin [[$path_end path] pins] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set counting 0
+  foreach pin [lreverse [[$path_end path] pins]] {
+    # Leave out the launching clock's tree ahead of the start point, as
+    # the pins come from the end point back
+    if {!$counting} {
+      set counting [expr {[get_full_name $pin] eq $start}]
+      continue
+    }
     set net [$pin net]
     if {$net eq "NULL" || [dict exists $nets [get_full_name $net]]} {
       continue
@@ -117,12 +125,20 @@ if {[llength $boxes] == 0} {
   puts "report_risks: FAIL, no SRAM channel found"
   exit 1
 }
-if {![file readable $congestion]} {
-  puts "report_risks: FAIL, no congestion report at $congestion"
+# The router writes no congestion report when its last global route has no
+# congested edge, so take that from its log then
+set marks {}
+set text ""
+set log [read [open $::env(RISK_ROUTE_LOG)]]
+if {[file readable $congestion]} {
+  set text [read [open $congestion]]
+} elseif {![regexp {Final congestion report:.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+0 /\s+0 /\s+0} $log]} {
+  puts "report_risks: FAIL, no congestion report at $congestion and no clean final congestion in the route log"
   exit 1
 }
-set marks {}
-set text [read [open $congestion]]
+if {[regexp {Tightest area ([^\n]*)} $log match tightest]} {
+  puts "channels: tightest global-route area $tightest"
+}
 foreach {match capacity usage x0 y0 x1 y1} [regexp -all -inline \
   {capacity:(\d+) usage:(\d+) congestion:\d+\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
   lappend marks [list $capacity $usage [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
