@@ -73,5 +73,31 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 26,587
 
+   * - ``r07_shift_timing``, run 06 layout with both shift clocks in step
+     - routed, ``--only`` timing and crossings checks
+     - +19.6
+     - 0
+     - +9.9 (shift -168.3 before the pin exceptions)
+     - 0
+     - 0
+     - 26,587
+   * - ``r08_crosstalk``, coupling in view, BUFx4f skew buffers
+     - routed, whole sign-off (FAIL on record and a mid-run SDC edit),
+       stage balance missed
+     - +25.5
+     - 0
+     - +10.5
+     - 1 track at global route
+     - 0
+     - 26,587
+   * - ``r08_crosstalk``, coupling in view, BUFx3 skew buffers
+     - routed, ``--only slack,electrical,clocks``, then ``--record``
+     - +22.3
+     - 0
+     - +12.1
+     - 0 at global route
+     - 0
+     - 26,587
+
 ``signoff.csv`` holds the main figures of run 06. It is written by the
 sign-off command's ``--record`` option; do not edit it by hand.

@@ -170,6 +170,11 @@ stage A2:
      - +76.9
      - 114.2
 
+The slower buffers change the clock tree and so the placement that routing
+starts from. Global routing of the kept layout ends with no overflow (997
+tracks on the first routes, 5 before its one extra iteration), and detailed
+routing is clean after each of its three passes.
+
 On the kept layout the router's coupling estimate is -10.5 ps of setup at SS
 (total -39.1 ps) and +7.6 ps of hold at FF, and the sign-off command's slack,
 electrical and clocks checks pass (setup +22.3 ps, hold +12.1 ps, clock slew
