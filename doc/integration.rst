@@ -80,8 +80,8 @@ carry practically the same parasitics.
 
 Note that the timing views cover the functional mode only. The shift mode is
 signed off inside the block and is described by its SDC alone. With both
-clocks timed together, run 07 gave +4.64 ns of setup slack at SS and +9.9 ps
-of hold at FF in shift on the run 06 layout. You must merge the SRAM layouts
+clocks timed together, run 09 gave +4.64 ns of setup slack at SS and +12.1 ps
+of hold at FF in shift. You must merge the SRAM layouts
 into the GDS before any layout check of the chip.
 
 The views described here were written by ``make handoff`` from the layout of
@@ -166,7 +166,7 @@ calibration. ``clk_reg`` clocks only the register port and is asynchronous to
 Every budget counts from the mean arrival of the clock at the block's port
 registers (called L below), not from the clock pin, as the constraints state
 it with ``set_input_delay`` and ``set_output_delay``. The port registers of
-each clock lie within 20.7 ps of that mean (run 06).
+each clock lie within 21.9 ps of that mean (run 09).
 
 .. list-table::
    :header-rows: 1
@@ -201,20 +201,16 @@ pin.
    :header-rows: 1
 
    * - Corner
-     - L of ``clk_core``, run 06
-     - L of ``clk_core``, final run
-     - L of ``clk_reg``, run 06
+     - L of ``clk_core``, run 09
+     - L of ``clk_reg``, run 09
    * - SS
-     - 295 ps
-     - @@CLK_CORE_L_SS@@
-     - 88 ps
+     - 294 ps
+     - 89 ps
    * - TT
-     - 217 ps
-     - @@CLK_CORE_L_TT@@
+     - 216 ps
      - 64 ps
    * - FF
      - 172 ps
-     - @@CLK_CORE_L_FF@@
      - 51 ps
 
 The constraints model every input as driven by a ``BUFx2_ASAP7_75t_L`` and
@@ -419,45 +415,52 @@ specification defines the following actions.
 Power and IR drop
 -----------------
 
-The figures below come from the sign-off power analysis of the final run on
-the testbench's workload (``clk_core`` at 888.8 ps, ``clk_reg`` at 5 ns,
-functional mode, TT), with parasitics extracted from the layout. They are
-estimates, because the SRAM figures rest on the kit's typical-only views.
+The figures below come from the sign-off power analysis of run 09 on the
+testbench's workload (``clk_core`` at 888.8 ps, ``clk_reg`` at 5 ns,
+functional mode, TT), with parasitics extracted from the layout, summed by
+kind of cell with ``make power-breakdown``. They are estimates, because the
+SRAM figures rest on the kit's typical-only views, and glitch power is left
+out because the activity comes from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
+     - Cells
      - Power (mW)
-     - Note
-   * - SRAMs (six)
-     - @@POWER@@
-     - from the SRAMs' own typical-only views (3.2 mW each at 1.125 GHz),
-       with nothing added
-   * - clock trees
-     - @@POWER@@
-     -
-   * - registers
-     - @@POWER@@
-     -
-   * - logic
-     - @@POWER@@
-     -
+     - Share
+   * - SRAMs, from their own views (3.2 mW each at 1.125 GHz)
+     - 6
+     - 19.23
+     - 41.6%
+   * - clock trees and clock gates
+     - 511
+     - 3.54
+     - 7.7%
+   * - registers and lockup latches
+     - 6,541
+     - 10.61
+     - 22.9%
+   * - logic and buffers
+     - 41,808
+     - 12.87
+     - 27.8%
    * - total
-     - @@POWER@@
+     -
+     - 46.26
      -
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Static IR drop
+     - Static IR drop, run 09
      - Limit
    * - ``VDD``
-     - @@POWER@@
+     - 8.20 mV (1.17%)
      - 3% (21 mV at 0.70 V)
    * - ``VSS``
-     - @@POWER@@
+     - 7.65 mV (1.09%)
      - 3%
 
 The drop is static, fed at the ten M9 straps of each rail as ideal supplies.
@@ -467,7 +470,7 @@ Scan
 ----
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched
-by location after placement and balanced to within one flop. In run 06 chains
+by location after placement and balanced to within one flop. In run 09 chains
 0 to 6 hold 817 flops each and chain 7 holds 816. ``scan_en`` is also the test
 enable of every clock gate, so every register shifts. The SRAM contents are
 not on the chains. Hold ``scan_en`` low in functional mode.
@@ -494,8 +497,10 @@ period.
 
 The kit's scan flop has only an inverted output, so every stage inverts. A
 chain's output is its input delayed by the chain's length and inverted when
-the chain holds an odd number of inverting stages. In run 06 chains 0 to 6
-invert and chain 7 does not. Take each chain's length and polarity for your
+the chain holds an odd number of inverting stages. Repair has put inverters
+into the chains as well, always an even number of them (0 to 68 a chain in
+run 09). In run 09 chains 0 to 6 invert and chain 7 does not, as the floorplan
+and scan check prints them (``make check-floorplan STAGE=final``). Take each chain's length and polarity for your
 patterns from the chain report of the final netlist, which ``make
 scan-shift`` writes to ``build/checks/scan_shift/chains.rpt``.
 
@@ -503,7 +508,7 @@ What was not checked
 --------------------
 
 The items below were not checked by the sign-off command or by the project's
-own scripts. The notes of run 06's sign-off report and the sign-off
+own scripts. The notes of run 09's sign-off report and the sign-off
 command's help texts are the sources.
 
 - The hand-off Liberty and SPEF views are not compared with sign-off's own
@@ -514,9 +519,12 @@ command's help texts are the sources.
   are abstract and typical only. DRC and LVS take the SRAMs as their LEF pins.
 - Crosstalk. The sign-off command's timing has no coupling between wires,
   so crosstalk is not signed off. The layout is routed and repaired with the
-  router's coupling model in view, and 60 nets that their neighbours throw
-  were given buffers. Timed by that model alone (``make crosstalk``), the
-  routed stage of run 09 has @@XTALK@@. Treat those paths as the ones at risk
+  router's coupling model in view, and 92 buffers went on the 78 nets that
+  their neighbours throw. Timed by that model alone (``make crosstalk``), the
+  routed stage of run 09 has -10.5 ps of setup slack at SS (a total of
+  -39.1 ps on a few ``clk_core`` endpoints, the coefficient readback into
+  the register handshake the worst) and +7.6 ps of hold at FF. Treat those
+  paths as the ones at risk
   if your chip-level analysis includes crosstalk.
 - Clock-domain crossings are judged by structure only. Gray coding, pulse
   width, data stability, reconvergence, reset-domain crossings, scan paths
@@ -524,14 +532,14 @@ command's help texts are the sources.
   searched.
 - The equivalence proofs compare the functional mode only (``scan_en`` at 0)
   and do not compare ``scan_out``. They do not judge glitches, delays or the
-  power-up state. In run 06, 18 of 20,617 compare points against the RTL rest
+  power-up state. In run 09, 18 of 20,617 compare points against the RTL rest
   on random simulation instead of proof.
 - Scan capture is neither constrained nor simulated, and the shift
   simulation runs with zero delays. No test patterns were generated and no
   fault coverage was measured.
 - The power leaves out glitches, because the activity comes from a simulation
   without cell delays. IR drop is static, and current density is not judged.
-- The DRC deck ran on 55 of the die's 273 windows in run 06, and 29,761
+- The DRC deck ran on 55 of the die's 273 windows in run 09, and 31,280
   markers in 14 rules that stock blocks also break were not judged.
 - The kit has no LVS deck. The layout's metal and vias were traced to the
   cells' pins, and no device was extracted.

@@ -229,7 +229,7 @@ images from about -50 dBc to about -60 dBc and hold them there, with 31% and
 broadband signal below 1.125 GHz takes the images from -48.5 to -56.8 dBc in
 20 iterations, but the coefficients then drift along the weak third-derivative
 direction and the images return to -48.9 dBc by iteration 300. A flat band to
-4.5 GHz and tones spread to 3.3 GHz raise the images by 12 to 17 dB, and a
+4.5 GHz and tones spread to 3.3 GHz raise the images by about 17 and 13 dB, and a
 single tone raises them by 4 dB. On a broadband input the host should
 therefore freeze the loop once the images stop falling, and on an input with
 content above the group rate it should freeze and load a stored profile.
@@ -500,7 +500,7 @@ The flow settings hold the frozen core as numbers, 3,767 sites of 0.054 um by
 471 rows of 0.27 um, and the margin of 1.08 um on each side gives the die. The
 floorplan no longer derives the outline from the netlist: it prints the
 utilization that the netlist gives in the frozen core (0.520 for the netlist
-of run 07), and a netlist change moves the utilization, never the outline.
+of run 09), and a netlist change moves the utilization, never the outline.
 The specification's limits hold the die at 26,585 to 26,590 um2 (205.578 x
 129.33 um = 26,587 um2), and the sign-off configuration holds the core width
 and height as goals.
@@ -553,3 +553,47 @@ inverts at every stage it passes through. A chain that passes from one clock
 domain to the other does so through a lockup latch, and no chain ends on the
 first stage of a synchronizer. ``scan_en`` is the test enable of every clock
 gate and is distributed by a buffer tree.
+
+Known risks
+-----------
+
+The requirements name four risks of this design. Each is answered below with
+the figure from the routed database of run 09, the clean sign-off of release
+1.0 (``make risks`` and ``make reports STAGE=final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - How it was met
+     - Figure, run 09
+   * - The 65% input budget leaves about 300 ps for pins, wire and setup at
+       the west edge.
+     - The ADC pins sit on the west edge south of the SRAM row with
+       ``clk_core`` at their middle, the port registers are placed beside
+       them, and the budget counts from the mean clock arrival at those
+       registers, which lie within 21.9 ps of it.
+     - worst ``adc_*`` setup +22.3 ps at SS (``adc_valid`` to
+       ``u_sample_input.p_data[88]``, 101 um of wire); worst hold +26.8 ps at
+       FF (``adc_data[13]``, 24.8 um of wire)
+   * - Each input register feeds about twenty filter and adder loads spread
+       over all eight lanes.
+     - The sample and regressor registers are copied by placed timing, with
+       one load of the limit left for the scan chain, and the copies are
+       proved equal to the RTL.
+     - at most 15 functional loads on any sample or regressor register
+       (limit 16)
+   * - The 10-cycle latency fixes how much pipelining the multiply and sum
+       can have.
+     - The correction path uses 6 of the 10 cycles, in the stages P, A1, A2,
+       B and C, and the clock tree delays the stage A2 and bank registers to
+       move time from stage B to stage A2.
+     - worst setup slack P +28.6, A1 +76.1, A2 +55.2, B +169.3, C +76.9 ps at
+       SS, a spread of 114.2 ps (limit 120)
+   * - The capture write into the history SRAMs competes with the datapath
+       for placement near the macros.
+     - Each pair of history SRAMs faces a 17 um channel for its capture, read
+       and accumulator registers, with soft blockages at the channel mouths.
+     - channels of 17 x 84 um at 44% and 28% cell area, no congested gcell
+       edge after global routing in either; the tightest global-route area
+       lies south of the SRAM row, at (80.9, 25.1) to (83.2, 27.4) um
