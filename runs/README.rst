@@ -99,5 +99,22 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 26,587
 
-``signoff.csv`` holds the main figures of run 06. It is written by the
-sign-off command's ``--record`` option; do not edit it by hand.
+   * - ``r09_clean_signoff``, clean checkout of ``c457314``
+     - routed, whole sign-off, SIGNOFF PASS, own scripts pass
+     - +22.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 26,587
+   * - ``r10_handoff_release``, same build
+     - hand-off views read back, ``--release`` run
+     - +22.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 26,587
+
+``signoff.csv`` holds the main figures of the layout of runs 09 and 10. It is
+written by the sign-off command's ``--record`` option. Do not edit it by hand.
