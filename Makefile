@@ -135,22 +135,36 @@ lockup-links:
 	exit $$status
 
 # Power of the whole run by kind of cell, an estimate with the SRAMs' views
-.PHONY: power-breakdown risks
+.PHONY: power-breakdown risks risks-broken
 power-breakdown:
 	mkdir -p build/checks
 	python3 scripts/power_breakdown.py build/signoff-full | tee build/checks/power_breakdown.rpt
 
 # The specification's known risks on the routed layout: the worst sample port
-# paths with their wire, and the cells and congestion in the SRAM channels
+# paths with their wire, and the cells, congestion and most used global-route
+# edge in the SRAM channels. Each corner routes the final placement globally
+# again, on four pinned CPUs.
+RISKS_DIR ?= build/checks/risks
+RISKS_CPUS ?= 0-3
+RISKS_OPENROAD := QT_QPA_PLATFORM=offscreen taskset -c $(RISKS_CPUS) openroad -no_init -no_splash -threads 4 -exit
+
 risks:
-	mkdir -p build/checks/risks
+	mkdir -p $(RISKS_DIR)
 	for corner in SS FF; do \
+	  echo "risks: $$corner corner on $(LOCKUP_DEF)"; \
 	  RISK_CORNER=$$corner RISK_DEF=$(LOCKUP_DEF) RISK_SPEF=$(LOCKUP_SPEF)/$$corner.spef \
 	    RISK_CONGESTION=$(FLOW)/route/congestion.rpt RISK_ROUTE_LOG=$(FLOW)/route/route.log \
-	    $(OPENROAD) scripts/report_risks.tcl > build/checks/risks/$$corner.log 2>&1 || exit 1; \
-	  grep -q "^report_risks: done" build/checks/risks/$$corner.log || exit 1; \
-	  grep "^adc\|^ddc\|^channel" build/checks/risks/$$corner.log; \
+	    $(RISKS_OPENROAD) scripts/report_risks.tcl > $(RISKS_DIR)/$$corner.log 2>&1 \
+	    || { grep "^report_risks: FAIL" $(RISKS_DIR)/$$corner.log || tail -5 $(RISKS_DIR)/$$corner.log; exit 1; }; \
+	  grep -q "^report_risks: done" $(RISKS_DIR)/$$corner.log || exit 1; \
+	  grep "^adc\|^ddc\|^channel" $(RISKS_DIR)/$$corner.log; \
 	done
+
+# Bad copies of the final DEF, each of which the risk report must fail
+RISKS_BROKEN_DIR ?= build/checks/risks_broken
+risks-broken:
+	FLOW=$(FLOW) LOCKUP_DEF=$(LOCKUP_DEF) LOCKUP_SPEF=$(LOCKUP_SPEF) RISKS_BROKEN_DIR=$(RISKS_BROKEN_DIR) \
+	  RISKS_CPUS=$(RISKS_CPUS) tests/risks/broken.sh
 
 # Move one clk_reg lockup latch onto a clk_core leaf in a copy of the DEF; the
 # latch then holds nothing past clk_core's edge, and the check must fail.

@@ -103,7 +103,8 @@ foreach {label ports direction} {
 }
 report_checks -from [get_ports {adc_valid adc_data[*]}] -path_delay max -fields {capacitance slew} -digits 1
 
-# Channels between the SRAM pairs: cell density and the router's congested edges
+# Channels between the SRAM pairs: cell density, the router's congested
+# edges and the most used edge of a fresh global route
 set srams [lsort -real -index 1 [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   list $inst [expr {[[$inst getBBox] xMin] / double($dbu)}]
@@ -139,13 +140,201 @@ if {[file readable $congestion]} {
 if {[regexp {Tightest area ([^\n]*)} $log match tightest]} {
   puts "channels: tightest global-route area $tightest"
 }
-foreach {match capacity usage x0 y0 x1 y1} [regexp -all -inline \
-  {capacity:(\d+) usage:(\d+) congestion:\d+\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-  lappend marks [list $capacity $usage [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+foreach {match x0 y0 x1 y1} [regexp -all -inline \
+  {capacity:\d+ usage:\d+ congestion:\d+\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+  lappend marks [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+if {[llength $marks] != [regexp -all {violation type:} $text]} {
+  puts "report_risks: FAIL, [regexp -all {violation type:} $text] entries in $congestion but [llength $marks] read"
+  exit 1
 }
 puts "channels: [llength $marks] congested gcell edges in the whole core after global routing"
+
+# Check the routing stage's global-route settings in its log
+set lowest M2
+set highest M7
+if {![regexp {Min routing layer: (\S+)} $log match flow_lowest]
+    || ![regexp {Max routing layer: (\S+)} $log match flow_highest]
+    || ![regexp {Global adjustment: (\d+)%} $log match flow_adjustment]} {
+  puts "report_risks: FAIL, no global-route settings in $::env(RISK_ROUTE_LOG)"
+  exit 1
+}
+if {$flow_lowest ne $lowest || $flow_highest ne $highest || $flow_adjustment != 0} {
+  puts "report_risks: FAIL, the routing stage routed $flow_lowest to $flow_highest at $flow_adjustment% adjustment, not $lowest to $highest at 0%"
+  exit 1
+}
+
+# Keep the flow's gcell grid as the DEF gives it
+set flow_grid [$block getGCellGrid]
+if {$flow_grid eq "NULL"} {
+  puts "report_risks: FAIL, no gcell grid in $def"
+  exit 1
+}
+set flow_pattern [list [$flow_grid getGridX] [$flow_grid getGridY]]
+
+# The DEF keeps no global routes, so the channel edges are measured on a
+# fresh global route of the final placement with the routing stage's layers
+# and, as there, no capacity adjustment. Congestion is allowed, so that an
+# overflowing edge is measured rather than stopping the report.
+if {[catch {set_routing_layers -signal $lowest-$highest -clock M4-$highest} message]} {
+  puts "report_risks: FAIL, the routing layers cannot be set: $message"
+  exit 1
+}
+
+# Drop the detailed wires, because the router counts them as obstructions and
+# routes no net that has them. The path wire above is already summed.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# List the gcells of each channel by their centers
+set grid_x [$flow_grid getGridX]
+set grid_y [$flow_grid getGridY]
+lappend grid_x [[$block getDieArea] xMax]
+lappend grid_y [[$block getDieArea] yMax]
+set tech [ord::get_db_tech]
+set layers {}
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= [[$tech findLayer $lowest] getRoutingLevel] && $level <= [[$tech findLayer $highest] getRoutingLevel]} {
+    lappend layers $layer
+  }
+}
+set cells {}
 foreach box $boxes {
   lassign $box name left bottom right top
+  set gcells {}
+  for {set x 0} {$x < [llength $grid_x] - 1} {incr x} {
+    set center_x [expr {([lindex $grid_x $x] + [lindex $grid_x $x+1]) / 2.0 / $dbu}]
+    if {$center_x < $left || $center_x >= $right} continue
+    for {set y 0} {$y < [llength $grid_y] - 1} {incr y} {
+      set center_y [expr {([lindex $grid_y $y] + [lindex $grid_y $y+1]) / 2.0 / $dbu}]
+      if {$center_y >= $bottom && $center_y < $top} {
+        dict set gcells [list $x $y] [list $center_x $center_y]
+      }
+    }
+  }
+  if {[dict size $gcells] == 0} {
+    puts "report_risks: FAIL, channel $name holds no gcell"
+    exit 1
+  }
+  dict set cells $name $gcells
+}
+
+# Read the capacity and usage of every channel edge, from a grid that must be
+# the flow's
+proc channel_edges {route} {
+  set grid [$::block getGCellGrid]
+  if {$grid eq "NULL"} {
+    puts "report_risks: FAIL, no gcell grid after the $route"
+    exit 1
+  }
+  if {[list [$grid getGridX] [$grid getGridY]] ne $::flow_pattern} {
+    puts "report_risks: FAIL, the gcell grid of the $route differs from the one in $::def"
+    exit 1
+  }
+  set edges {}
+  dict for {name gcells} $::cells {
+    foreach layer $::layers {
+      foreach cell [dict keys $gcells] {
+        lassign $cell x y
+        dict set edges [list $name [$layer getName] $x $y] \
+          [list [$grid getCapacity $layer $x $y] [$grid getUsage $layer $x $y]]
+      }
+    }
+  }
+  return $edges
+}
+
+# The grid counts the tracks that obstructions and pin access take as usage,
+# so an edge under a power strap or along an SRAM reads full with no wire on
+# it. Route once with every signal net marked special, which the router
+# leaves out, to take that count alone. Wire on the M4 tracks kept for SRAM
+# pins stays in that count and is not seen.
+puts "channels: global route with no nets, for the obstructions"
+set marked {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net setSpecial
+    lappend marked $net
+  }
+}
+if {[catch {global_route -allow_congestion} message]} {
+  puts "report_risks: FAIL, the global route with no nets stopped: $message"
+  exit 1
+}
+set obstructed [channel_edges "global route with no nets"]
+foreach net $marked {
+  $net clearSpecial
+}
+
+puts "channels: global route of the signal nets on $lowest to $highest, over the final placement"
+set start [clock seconds]
+if {[catch {global_route -allow_congestion -verbose} message]} {
+  puts "report_risks: FAIL, the global route stopped: $message"
+  exit 1
+}
+set routed [channel_edges "global route"]
+puts [format "channels: global route took %d s on the flow's grid of %d x %d gcells" \
+  [expr {[clock seconds] - $start}] [llength [lindex $flow_pattern 0]] [llength [lindex $flow_pattern 1]]]
+
+foreach box $boxes {
+  lassign $box name left bottom right top
+
+  # Find the edge with the largest share of its free tracks in wire. The grid
+  # keeps each edge under the gcell left of it or below it, and an edge counts
+  # when the gcells at both its ends lie in the channel.
+  set gcells [dict get $cells $name]
+  set best {}
+  set measured 0
+  set full 0
+  foreach layer $layers {
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    dict for {cell center} $gcells {
+      lassign $cell x y
+      if {$horizontal && ![dict exists $gcells [list [expr {$x + 1}] $y]]
+          || !$horizontal && ![dict exists $gcells [list $x [expr {$y + 1}]]]} {
+        continue
+      }
+      set key [list $name [$layer getName] $x $y]
+      lassign [dict get $routed $key] capacity usage
+      set blocked [lindex [dict get $obstructed $key] 1]
+      set free [expr {$capacity - $blocked}]
+      set wire [expr {max(0.0, $usage - $blocked)}]
+      if {$free <= 0 && $wire == 0} {
+        continue
+      }
+      # Wire on an edge with no free track is overflow beyond any share
+      set share [expr {$free > 0 ? $wire / $free : Inf}]
+      incr measured
+      if {$share >= 1} {
+        incr full
+      }
+      if {$best eq "" || $share > [lindex $best 0]
+          || ($share == [lindex $best 0] && $wire > [lindex $best 1])} {
+        lassign $center edge_x edge_y
+        if {$horizontal} {
+          set edge_x [expr {[lindex $grid_x $x+1] / double($dbu)}]
+        } else {
+          set edge_y [expr {[lindex $grid_y $y+1] / double($dbu)}]
+        }
+        set best [list $share $wire $free [$layer getName] $edge_x $edge_y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "report_risks: FAIL, channel $name holds no gcell edge with a free track"
+    exit 1
+  }
+  lassign $best share wire free layer_name edge_x edge_y
+  if {$wire == 0} {
+    puts "report_risks: FAIL, the global route put no wire in channel $name"
+    exit 1
+  }
+
   set area 0.0
   set count 0
   foreach inst [$block getInsts] {
@@ -163,16 +352,15 @@ foreach box $boxes {
     }
   }
   set inside 0
-  set worst 0.0
   foreach mark $marks {
-    lassign $mark capacity usage x y
+    lassign $mark x y
     if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
       incr inside
-      set worst [expr {max($worst, $usage / double(max($capacity, 1)))}]
     }
   }
-  puts [format "channel %-50s %.1f x %.1f um, %d cells, %.0f%% of its area, %d congested edges, worst usage %.0f%% of capacity" \
+  puts [format "channel %-50s %.1f x %.1f um, %d cells, %.0f%% of its area, %d congested edges, most used edge %.0f%% of capacity (%s, %.0f of %.0f free tracks, x %.1f y %.1f), %d of %d edges full" \
     $name [expr {$right - $left}] [expr {$top - $bottom}] $count \
-    [expr {100 * $area / (($right - $left) * ($top - $bottom))}] $inside [expr {100 * $worst}]]
+    [expr {100 * $area / (($right - $left) * ($top - $bottom))}] $inside \
+    [expr {100 * $share}] $layer_name $wire $free $edge_x $edge_y $full $measured]
 }
 puts "report_risks: done"
