@@ -192,9 +192,9 @@ def write_lines(path, lines):
     return path.stat().st_size
 
 
-def write_case(name, groups, build):
+def write_case(name, groups, build, rule):
     valid, data = build(groups)
-    result = model.run(valid, data, TERMS)
+    result = model.run(valid, data, TERMS, rule=rule)
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     updates = result.updates
@@ -279,8 +279,15 @@ it was invalid.
 """
 
 
-def readme(records):
+def readme(records, rule, options):
     head = README_HEAD.replace("@STEP@", str(model.STEP_RESET))
+    if rule != "1.0":
+        head = head.replace(
+            "reference model in ``model/``. Do not edit them. Regenerate them with\n"
+            "``python3 model/gen_cases.py`` after a change to the model, and commit them\n",
+            f"reference model in ``model/``, with the coefficient update of release {rule}.\n"
+            f"Do not edit them. Regenerate them with\n``python3 model/gen_cases.py{options}``"
+            " after a change to the model, and commit them\n")
     head = head.replace("@FIRST@", str(model.update_edges(1)[0]))
     lines = [head.replace("@PERIOD@", str(model.ITERATION_CYCLES))]
     for name, groups, description, result, sizes, stats in records:
@@ -304,6 +311,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the Scioto-BMC test vectors")
     parser.add_argument("--only", help="write one case")
     parser.add_argument("--out", type=pathlib.Path, help="write into this folder instead")
+    parser.add_argument("--rule", choices=sorted(model.RULES), default="1.0",
+                        help="the coefficient update of this release")
     args = parser.parse_args()
     global CASES
     if args.out:
@@ -314,13 +323,14 @@ def main():
         if args.only and name != args.only:
             continue
         print(f"case {name}: {groups} groups", flush=True)
-        result, sizes = write_case(name, groups, build)
+        result, sizes = write_case(name, groups, build, args.rule)
         stats = statistics(result)
         print(f"  {len(result.updates)} updates, {sum(sizes.values())} bytes, "
               + ", ".join(f"{key} {value}" for key, value in stats.items()), flush=True)
         records.append((name, groups, description, result, sizes, stats))
     if not args.only:
-        (CASES / "README.rst").write_text(readme(records))
+        options = f" --rule {args.rule} --out eco/cases" if args.rule != "1.0" else ""
+        (CASES / "README.rst").write_text(readme(records, args.rule, options))
         print(f"wrote {CASES / 'README.rst'}", flush=True)
     return 0
 

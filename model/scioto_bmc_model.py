@@ -188,11 +188,11 @@ def step_quotients(accumulator, step):
     return round_half_even(accumulator, step + 8)
 
 
-def zero_sum_steps(q):
+def zero_sum_steps(q, first_phase=0):
     total = int(np.sum(q))
     floor_mean = total // LANES
     remainder = total - LANES * floor_mean
-    extra = (np.arange(LANES) < remainder).astype(np.int64)
+    extra = (((np.arange(LANES) - first_phase) % LANES) < remainder).astype(np.int64)
     return np.asarray(q, np.int64) - floor_mean - extra
 
 
@@ -202,19 +202,74 @@ def hold_term(old, new):
     return old.copy(), True
 
 
-def update_term(coefficients, accumulator, step):
-    q = step_quotients(accumulator, step)
-    d = zero_sum_steps(q)
-    return hold_term(coefficients, coefficients - d)
+# Update rules. Release 1.0 gives the zero-sum remainder to the lowest phases
+# every time; release 1.1 leaks each coefficient and starts the remainder at
+# a phase scrambled from the iteration count.
+
+@dataclass(frozen=True)
+class UpdateRule:
+    name: str
+    leak_shift: int = 0          # 0: no leak
+    first_phase: str = "lowest"  # lowest, scrambled, dealt or counted
+    term_shift: tuple = ()       # extra STEP for each term
 
 
-def update_bank(bank, accumulators, step):
-    new_bank = np.empty_like(bank)
-    limits = []
-    for t in range(len(bank)):
-        new_bank[t], limit = update_term(bank[t], accumulators[t], step)
-        limits.append(limit)
-    return new_bank, limits
+SCRAMBLE = 40503
+
+
+def scrambled_phase(iteration):
+    return ((int(iteration) * SCRAMBLE) & 0xFFFF) >> 13
+
+
+RULES = {
+    "1.0": UpdateRule("1.0"),
+    "1.1": UpdateRule("1.1", leak_shift=5, first_phase="scrambled"),
+}
+
+
+class Updater:
+    def __init__(self, rule, terms):
+        self.rule = RULES[rule] if isinstance(rule, str) else rule
+        self.dealt = [0] * terms
+
+    def first_phase(self, term, iteration):
+        kind = self.rule.first_phase
+        if kind == "lowest":
+            return 0
+        if kind == "scrambled":
+            return scrambled_phase(iteration)
+        if kind == "counted":
+            return int(iteration) % LANES
+        if kind == "dealt":
+            return self.dealt[term]
+        raise ValueError(f"no first phase {kind}")
+
+    def term(self, t, coefficients, accumulator, step, iteration):
+        extra = self.rule.term_shift[t] if t < len(self.rule.term_shift) else 0
+        q = step_quotients(accumulator, step + extra)
+        if self.rule.leak_shift:
+            q = q + round_half_even(coefficients, self.rule.leak_shift)
+        first = self.first_phase(t, iteration)
+        new, limit = hold_term(coefficients, coefficients - zero_sum_steps(q, first))
+        if not limit:
+            self.dealt[t] = (first + int(np.sum(q))) % LANES
+        return new, limit
+
+    def bank(self, bank, accumulators, step, iteration):
+        new_bank = np.empty_like(bank)
+        limits = []
+        for t in range(len(bank)):
+            new_bank[t], limit = self.term(t, bank[t], accumulators[t], step, iteration)
+            limits.append(limit)
+        return new_bank, limits
+
+
+def update_term(coefficients, accumulator, step, rule="1.0", iteration=0):
+    return Updater(rule, 1).term(0, coefficients, accumulator, step, iteration)
+
+
+def update_bank(bank, accumulators, step, rule="1.0", iteration=0):
+    return Updater(rule, len(bank)).bank(bank, accumulators, step, iteration)
 
 
 # Schedule
@@ -299,10 +354,11 @@ class Result:
 
 
 class Engine:
-    def __init__(self, valid, data, terms=3, control_writes=()):
+    def __init__(self, valid, data, terms=3, control_writes=(), rule="1.0"):
         if not 2 <= terms <= 4:
             raise ValueError("TERMS must be 2 to 4")
         self.terms = terms
+        self.updater = Updater(rule, terms)
         self.valid = np.asarray(valid, dtype=bool)
         self.groups = len(self.valid)
         self.x = sample_input(self.valid, data)
@@ -381,7 +437,8 @@ class Engine:
         accumulators = correlate(e, self.regs[:, rows, :])
         limit = 1 << (ACCUMULATOR_BITS - 1)
         assert np.all((accumulators >= -limit) & (accumulators < limit))
-        new_bank, limits = update_bank(self.bank, accumulators, self.step)
+        iteration = len(self.result.updates) & 0xFFFF
+        new_bank, limits = self.updater.bank(self.bank, accumulators, self.step, iteration)
 
         self.replace_bank(bank_edge, new_bank)
         self.enter(bank_edge, PHASE_WRITEBACK)
@@ -421,5 +478,5 @@ class Engine:
         return self.result
 
 
-def run(valid, data, terms=3, control_writes=(), horizon=None):
-    return Engine(valid, data, terms, control_writes).run(horizon)
+def run(valid, data, terms=3, control_writes=(), horizon=None, rule="1.0"):
+    return Engine(valid, data, terms, control_writes, rule).run(horizon)

@@ -1,0 +1,4 @@
+ff802ff801ff80100002fe008fe007fe408fe407fffffffc010000100001013fc013fc013fc013fc
+ff003ff803ff002ffc03fc40ffd40cfcc0cfd00cffbffffc02ffc0100002023f901ffa01ff801bf9
+fec04ff803fec0200003fb810fd80cfc40afe40cff7ffffc03ffc02ffc0202bf801ffa023f9013f8
+fec05ff803fe80200003fbc10fd80cfc00bfe00cff400ff803ff802ffc0302ff801bfa027f8013f8

@@ -1,0 +1,4 @@
+00000623
+00000b44
+00001065
+00001586

@@ -1,0 +1,2 @@
+ff403fe805fec03ffc04fc80ffbc0dfc410fd40dfe806fe808fec03fe00801ff602bf902bf701bf9
+00404fe80600404fe7fdfd410fbc0dfcc0ffd408fd009fe408fec07ff403017f502ffa01ff701bfd

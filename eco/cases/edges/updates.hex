@@ -1,0 +1,2 @@
+00000623
+00000b44

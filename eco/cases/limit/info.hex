@@ -1,0 +1,4 @@
+00002a32
+00000008
+00000007
+00000004
