@@ -81,8 +81,15 @@ model:
 	python3 model/check_model.py
 
 # The calibration loop on named inputs, single-threaded, about two minutes
+RULE ?= 1.0
 excitation:
-	python3 model/excitation.py
+	python3 model/excitation.py --rule $(RULE)
+
+# The cause of release 1.0's broadband drift and the fixes tried, 55 model
+# runs of 1,000 iterations on twelve processes, about 20 minutes
+drift-study:
+	mkdir -p build/model
+	python3 model/drift_study.py --jobs 12 --json build/model/drift_study.json | tee build/model/drift_study.txt
 
 cases:
 	python3 model/gen_cases.py

@@ -221,18 +221,176 @@ below 1.125 GHz, so that direction converges more slowly. Under a single tone th
 stay bounded, because the update holds each term inside its range and keeps its
 common mode, but they do not converge to the mismatch.
 
-The bit-exact model shows these cases and two that the reasoning above does
-not predict (``make excitation``: seed 1, STEP 7, 300 iterations, the
-workload case's mismatch). Three tones and two tones below 1.125 GHz take the
-images from about -50 dBc to about -60 dBc and hold them there, with 31% and
-43% of the mismatch left, so two tones served as well as three in this run. A
-broadband signal below 1.125 GHz takes the images from -48.5 to -56.8 dBc in
-20 iterations, but the coefficients then drift along the weak third-derivative
-direction and the images return to -48.9 dBc by iteration 300. A flat band to
-4.5 GHz and tones spread to 3.3 GHz raise the images by about 17 and 13 dB, and a
-single tone raises them by 4 dB. On a broadband input the host should
-therefore freeze the loop once the images stop falling, and on an input with
-content above the group rate it should freeze and load a stored profile.
+The bit-exact model gives the figures below for release 1.1 (``make
+drift-study``: STEP 7, 1,000 iterations, the workload case's mismatch, seeds
+1 to 3, images averaged over ten updates and over the seeds). Every input below
+1.125 GHz is held near -60 dBc or lower through 1,000 iterations. Inputs with
+content above the group rate still end 1 to 4 dB above their starting image
+power, so on those the host should freeze the loop and load a stored
+profile. Under a single tone the images rise by about 3 dB in the first 20
+iterations and then stay, because one tone cannot tell the terms apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Before
+     - After 20
+     - After 300
+     - After 1,000
+     - Release 1.0 after 1,000
+   * - three tones below 1.125 GHz
+     - -50.8
+     - -62.4
+     - -64.8
+     - -65.7
+     - -53.7
+   * - broadband below 1.125 GHz
+     - -48.5
+     - -58.3
+     - -59.4
+     - -59.8
+     - -42.4
+   * - two tones below 1.125 GHz
+     - -50.3
+     - -61.6
+     - -66.8
+     - -69.1
+     - -56.8
+   * - single tone
+     - -48.6
+     - -46.2
+     - -45.6
+     - -45.4
+     - -42.7
+   * - flat band to 4.5 GHz
+     - -38.7
+     - -37.9
+     - -35.4
+     - -35.2
+     - -12.7
+   * - six tones spread to 3.3 GHz
+     - -39.3
+     - -40.1
+     - -39.2
+     - -38.2
+     - -16.0
+
+Drift of release 1.0
+^^^^^^^^^^^^^^^^^^^^
+
+On a broadband input below 1.125 GHz, release 1.0 took the images from -48.5
+to -56.8 dBc in 20 iterations and then let them drift back, to -48.9 dBc by
+iteration 300 and -39.2 dBc by iteration 1,000 (seed 1). The study in
+``model/drift_study.py`` changed one thing at a time and ran the same input
+for 1,000 iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (broadband, seed 1)
+     - After 20
+     - After 300
+     - After 1,000
+     - Largest part of the final bank
+   * - release 1.0
+     - -56.8
+     - -48.9
+     - -39.2
+     - term 0, phase harmonic 1, 979 LSB
+   * - third derivative held at zero
+     - -56.9
+     - -48.5
+     - -39.3
+     - term 0, harmonic 1, 1,061 LSB
+   * - three terms
+     - -56.9
+     - -48.5
+     - -39.3
+     - term 0, harmonic 1, 1,061 LSB
+   * - residual's value in place of its sign
+     - -55.6
+     - -47.0
+     - -40.0
+     - term 1, harmonic 1, 538 LSB
+   * - STEP 6
+     - -54.0
+     - -40.6
+     - -31.1
+     - term 1, harmonic 1, 1,467 LSB
+   * - STEP 9
+     - -55.2
+     - -48.3
+     - -38.8
+     - term 1, harmonic 1, 703 LSB
+   * - no mismatch, equal lanes
+     - -59.6
+     - -49.1
+     - -39.5
+     - term 0, harmonic 1, 1,002 LSB
+   * - remainder from phase ``n mod 8``
+     - -57.9
+     - -58.1
+     - -54.1
+     - term 0, harmonic 4, 152 LSB
+   * - remainder from the scrambled phase ``p``
+     - -57.9
+     - -59.9
+     - -59.6
+     - term 0, harmonic 4, 142 LSB
+
+Holding the third derivative or building three terms changes nothing, so the
+drift is not the weakly observed combination of the odd terms. Correlating
+with the residual's value instead of its sign changes little, so it is not
+the sign quantization. A smaller step drifts as far and a larger one further,
+so it is not the step size. With equal lanes the loop starts with no image to
+remove and still walks to -39.5 dBc, so the loop makes the images itself. The
+cause is the zero-sum remainder. Release 1.0 gave it to phases 0 to
+``rho - 1`` in every iteration, which moved those phases up by 1 LSB against
+the others, most often phases 0 to 3. That pattern is mostly the first phase
+harmonic. Its images of a tone at ``f`` below 1.125 GHz fall at 1.125 GHz
+plus and minus ``f``, where the image filter's weight is at most 8 against
+64 at 4.5 GHz, so the loop pulls the pattern back only weakly. Moving the
+remainder's start removes most of the drift. A start that steps through the
+phases in order still drifts late (-54.1 dBc at 1,000). Its period of eight
+iterations can beat with a periodic input, and the broadband comb repeats
+every four captures.
+
+Moving the remainder alone was not enough on every seed. The fix had to keep
+the images at or below each seed's release 1.0 figure after 20 iterations at
+every update to 1,000, and make no other input more than 0.5 dB worse after
+20, 300 or 1,000 iterations (means over seeds 1 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Worst broadband reading, iterations 20 to 1,000
+     - Verdict
+   * - A: remainder from the scrambled phase ``p``
+     - -57.1 dBc on seed 2, limit -58.2
+     - fails
+   * - B: remainder dealt in turn, each term starting where its last step
+       stopped
+     - -57.6 dBc on seed 2, limit -58.2
+     - fails
+   * - C: B, and a step 4 times smaller on the third derivative
+     - -58.18 dBc on seed 2 at iteration 20, limit -58.20
+     - fails
+   * - D: A with the leak ``rne(c / 32)`` (release 1.1)
+     - -57.99 dBc on seed 3, limit -57.94; -58.61 on seed 2, limit -58.20;
+       -58.20 on seed 1, limit -56.75
+     - passes, and every other input is better than in release 1.0
+
+With the remainder's start moved, what is left of the drift lies in the
+fourth phase harmonic of term 0 (142 to 158 LSB after 1,000 iterations in the
+runs above), a direction that the broadband input observes only weakly. The
+leak gives every such direction a pull of 1/32 an iteration toward the term's
+mean, and its dead band of 16 LSB leaves small coefficients to the gradient
+alone. D adds no register. It needs the ITERATION count, a multiplication by
+a constant and an adder in each phase. The margins of D on seeds 2 and 3 are
+small (0.41 and 0.05 dB), so the hold is met, not by much, on the broadband
+comb.
 
 Iteration
 ~~~~~~~~~
@@ -291,13 +449,15 @@ Update
 ~~~~~~
 
 The update works on each term separately. With ``shift = STEP + 8`` (8 to 23,
-from the CONTROL register)::
+from the CONTROL register) and ``n`` the value of ITERATION while the update
+runs::
 
-    q[k] = rne(a[t][k] / 2^shift)                    for k = 0 to 7
+    q[k] = rne(a[t][k] / 2^shift) + rne(c[t][k] / 2^5)   for k = 0 to 7
     S    = q[0] + ... + q[7]
     f    = floor(S / 8)
-    rho  = S - 8 f                                   (0 to 7)
-    d[k] = q[k] - f - (1 if k < rho else 0)
+    rho  = S - 8 f                                       (0 to 7)
+    p    = bits 15 to 13 of (40503 n mod 2^16)           (0 to 7)
+    d[k] = q[k] - f - (1 if (k - p) mod 8 < rho else 0)
     c'[k] = c[t][k] - d[k]
 
 The steps ``d`` sum to exactly zero, so the term's common mode is unchanged.
@@ -306,6 +466,20 @@ Otherwise the whole term keeps its old values in this iteration and its limit
 flag in STATUS is set. ITERATION counts up and the limit flags are loaded at
 the edge that replaces the bank. A term is therefore never clipped in one phase only,
 which would change its common mode.
+
+The second part of ``q`` is a leak. Because the mean of ``q`` is removed,
+it pulls each coefficient toward its term's mean by about 1/32 of the
+difference in every iteration, and it is zero while ``|c[t][k]|`` is at
+most 16. The remainder ``rho`` goes to ``rho`` phases in turn from phase
+``p``. The constant 40503 is 2^16 divided by the golden ratio, so ``p``
+follows the fractional parts of ``n / 1.618``. Every phase starts the
+remainder nearly equally often over any run of iterations, and no periodic
+input can line up with it. The Excitation section gives the reason for both.
+
+Release 1.0 had neither part. Its ``q[k]`` was the rounded accumulator
+alone, and it gave the remainder to phases 0 to ``rho - 1`` in every
+iteration, so ``p`` was always 0. Releases 1.0 and 1.1 differ in nothing
+else.
 
 Freeze and profiles
 ~~~~~~~~~~~~~~~~~~~

@@ -160,7 +160,7 @@ def finite(name, label, value):
     return value
 
 
-def measure(name, bins, x, iterations, early, step, meter):
+def measure(name, bins, x, iterations, early, step, meter, rule="1.0"):
     # Set another STEP by a CONTROL write in the first capture. It reloads
     # profile 0, which is still zero.
     writes = []
@@ -169,7 +169,7 @@ def measure(name, bins, x, iterations, early, step, meter):
 
     # Run the model
     groups = len(x)
-    result = model.run(np.ones(groups, bool), x, TERMS, writes)
+    result = model.run(np.ones(groups, bool), x, TERMS, writes, rule=rule)
     updates = result.updates
     if len(updates) != iterations:
         raise ValueError(f"{name}: {len(updates)} updates ran, not {iterations}")
@@ -226,9 +226,10 @@ def verdicts(row):
 
 # Table
 
-def print_table(rows, seed, iterations, early, step, meter, best):
+def print_table(rows, seed, iterations, early, step, meter, best, rule):
     reset = " (reset value)" if step == model.STEP_RESET else ""
-    print(f"Scioto-BMC calibration on named inputs: bit-exact model, TERMS 4, STEP {step}{reset}")
+    print(f"Scioto-BMC calibration on named inputs: bit-exact model, TERMS 4, STEP {step}{reset}, "
+          f"update of release {rule}")
     print(f"seed {seed}, {iterations} iterations per input, mismatch of the workload case "
           f"(lane bandwidths 5 GHz {' '.join(f'{o:+.1%}' for o in scenarios.WORKLOAD_OFFSETS)})")
     print(f"images: image power over signal power (dB) in {FFT_GROUPS}-group windows, "
@@ -266,6 +267,8 @@ def main():
                         metavar="0..15", help="CONTROL STEP")
     parser.add_argument("--null-input", action="store_true",
                         help="drive the single tone with no signal or noise, which must fail")
+    parser.add_argument("--rule", choices=sorted(model.RULES), default="1.0",
+                        help="the coefficient update of this release")
     args = parser.parse_args()
     if not AVERAGED_UPDATES <= args.early <= args.iterations:
         parser.error(f"--early must lie between {AVERAGED_UPDATES} and --iterations")
@@ -286,7 +289,7 @@ def main():
             check_bins(name, bins)
             progress(f"{name}: {len(bins)} tone{'s' if len(bins) > 1 else ''}")
             x = make()
-            row = measure(name, bins, x, args.iterations, args.early, args.step, meter)
+            row = measure(name, bins, x, args.iterations, args.early, args.step, meter, args.rule)
             progress(f"{name}: {row['before']:.1f} dB before, {row['after']:.1f} dB after, "
                      f"{row['left']:.0%} of the mismatch left, {time.time() - started:.0f} s")
             row["legend"] = describe(name, bins, amplitudes)
@@ -296,7 +299,7 @@ def main():
         return 1
 
     # Print the table
-    print_table(rows, args.seed, args.iterations, args.early, args.step, meter, best)
+    print_table(rows, args.seed, args.iterations, args.early, args.step, meter, best, args.rule)
     progress(f"{len(rows)} inputs in {time.time() - started:.0f} s")
     return 0
 
