@@ -90,6 +90,7 @@ excitation:
 drift-study:
 	mkdir -p build/model
 	python3 model/drift_study.py --jobs 12 --json build/model/drift_study.json | tee build/model/drift_study.txt
+	python3 model/drift_study.py --part strong | tee build/model/drift_strong.txt
 
 cases:
 	python3 model/gen_cases.py

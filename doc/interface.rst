@@ -229,6 +229,12 @@ No read has a side effect.
 CONTROL resets to FREEZE 0, PROFILE 0 and STEP 7. The update shifts each
 accumulator right by STEP + 8 bits.
 
+Release 1.1 adds no register and no field, and every reset value is
+unchanged. Its update also reads ITERATION, which picks the phase that the
+remainder of each step starts from (the specification's Update section), so
+ITERATION keeps counting as in release 1.0 and you cannot write it. The
+outcomes where requests meet are those of release 1.0.
+
 .. list-table::
    :header-rows: 1
 

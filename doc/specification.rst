@@ -392,6 +392,14 @@ a constant and an adder in each phase. The margins of D on seeds 2 and 3 are
 small (0.41 and 0.05 dB), so the hold is met, not by much, on the broadband
 comb.
 
+The leak has a cost where the mismatch needs large coefficients. On the model
+checks' strong mismatch (lane bandwidths of 1 GHz with five times the
+workload's offsets, tones at 832 and 1527 MHz), release 1.1 settles at -24.9
+dBc after 300 iterations with coefficients up to 273, against -26.3 dBc for
+release 1.0, whose coefficients reach the range limit and hold 237 terms
+(``make drift-study``, its second table). A mismatch that large is better
+served by a stored profile.
+
 Iteration
 ~~~~~~~~~
 

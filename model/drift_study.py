@@ -17,6 +17,7 @@ import time
 import numpy as np
 
 import excitation
+import mismatch_source as source
 import scenarios
 import scioto_bmc_model as model
 
@@ -25,6 +26,8 @@ CASE_NAMES = ["three tones below 1.125 GHz", "broadband below 1.125 GHz", "flat 
               "six tones spread to 3.3 GHz", "single tone", "two tones"]
 CHECKPOINTS = [20, 100, 300, 500, 1000]
 WORSE_DB = 0.5
+STRONG_BINS = [757, 1390]
+STRONG_ITERATIONS = 300
 
 # Held terms step by zero: no accumulator reaches 2^38.
 HELD = 24
@@ -65,6 +68,22 @@ def linear_correlate(shift):
     def correlate(e, regs_rows):
         return np.einsum("rk,trk->tk", np.asarray(e, np.int64), regs_rows) >> shift
     return correlate
+
+
+def strong_one(job):
+    label, rule, iterations = job
+    groups = scenarios.groups_for(iterations, tail=excitation.FFT_GROUPS + 64)
+    x = scenarios.strong_mismatch(groups)
+    result = model.run(np.ones(groups, bool), x, model.DESIGN_TERMS, rule=rule)
+    with np.errstate(divide="ignore", invalid="ignore"):
+        before = source.image_to_signal_db(
+            result.y[model.FIRST_CAPTURE:model.FIRST_CAPTURE + excitation.FFT_GROUPS], STRONG_BINS)
+        images = [source.image_to_signal_db(
+            result.y[model.first_group_using(u.edge):model.first_group_using(u.edge) + excitation.FFT_GROUPS],
+            STRONG_BINS) for u in result.updates]
+    return {"label": label, "before": before, "images": images,
+            "largest": int(np.abs(result.updates[-1].bank).max()),
+            "held": int(sum(sum(u.limits) for u in result.updates))}
 
 
 def run_one(job):
@@ -183,7 +202,7 @@ def fix_table(results, seeds):
 
 def main():
     parser = argparse.ArgumentParser(description="Find the cause of the broadband drift and judge fixes")
-    parser.add_argument("--part", choices=["cause", "fix", "both"], default="both")
+    parser.add_argument("--part", choices=["cause", "fix", "both", "strong"], default="both")
     parser.add_argument("--iterations", type=int, default=1000)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--jobs", type=int, default=12)
@@ -191,6 +210,23 @@ def main():
     args = parser.parse_args()
     if args.iterations < 20:
         parser.error("--iterations must be at least 20")
+
+    # Compare the releases on the model checks' strong mismatch, which needs
+    # coefficients near the range limit
+    if args.part == "strong":
+        jobs = [(label, model.RULES[label], STRONG_ITERATIONS) for label in ("1.0", "1.1")]
+        with multiprocessing.Pool(2) as pool:
+            rows = pool.map(strong_one, jobs)
+        tones = " and ".join(f"{source.bin_frequency(b) / 1e6:.0f}" for b in STRONG_BINS)
+        print(f"Strong mismatch (lane bandwidths 1 GHz, five times the workload's offsets, "
+              f"tones at {tones} MHz), {STRONG_ITERATIONS} iterations, dBc")
+        print(f"{'release':8s}{'before':>8s}" + "".join(f"{f'after {n}':>11s}" for n in (20, 100, 300))
+              + f"{'|c| max':>9s}{'held terms':>12s}")
+        for row in rows:
+            print(f"{row['label']:8s}{row['before']:8.1f}"
+                  + "".join(f"{averaged(row['images'], n):11.1f}" for n in (20, 100, 300))
+                  + f"{row['largest']:9d}{row['held']:12d}")
+        return 0
 
     # List the runs
     jobs = []
