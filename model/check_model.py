@@ -57,7 +57,7 @@ def mutant_no_saturation(value, width):
     return np.asarray(value, dtype=np.int64)
 
 
-def mutant_no_remainder(q):
+def mutant_no_remainder(q, first_phase=0):
     q = np.asarray(q, np.int64)
     return q - int(np.sum(q)) // model.LANES
 
@@ -75,9 +75,12 @@ def mutant_no_zero_forcing(valid, groups):
     return np.ones(len(groups), dtype=bool)
 
 
-def mutant_wrong_sign(coefficients, accumulator, step):
-    d = model.zero_sum_steps(model.step_quotients(accumulator, step))
-    return model.hold_term(coefficients, coefficients + d)
+def mutant_wrong_sign(accumulator, step):
+    return -model.round_half_even(accumulator, step + 8)
+
+
+def mutant_fixed_first_phase(iteration):
+    return 0
 
 
 MUTANTS = {
@@ -87,7 +90,8 @@ MUTANTS = {
     "clip_phase": ("hold_term", mutant_clip_phase, "range hold"),
     "no_hold": ("hold_term", mutant_no_hold, "bounds"),
     "no_zero_forcing": ("residual_window_valid", mutant_no_zero_forcing, "zero forcing"),
-    "wrong_sign": ("update_term", mutant_wrong_sign, "image power"),
+    "wrong_sign": ("step_quotients", mutant_wrong_sign, "image power"),
+    "fixed_first_phase": ("scrambled_phase", mutant_fixed_first_phase, "release 1.1"),
 }
 
 
@@ -175,6 +179,35 @@ def check_range_hold(check):
     new, limits = model.update_bank(bank, accumulators, 7)
     check.expect(group, "step onto the rail", new[0], [511, -511, 0, 0, 0, 0, 0, 0])
     check.expect(group, "no flag on the rail", limits[0], False)
+
+
+def check_release_1_1(check):
+    group = "release 1.1"
+    got = [model.scrambled_phase(n) for n in range(9)]
+    check.expect(group, "first phase for ITERATION 0 to 8", got, [0, 4, 1, 6, 3, 0, 5, 2, 7])
+    check.expect(group, "first phase at the wrap", [model.scrambled_phase(65535)], [3])
+
+    # S = 21, f = 2, remainder 5 goes to phases 6, 7, 0, 1 and 2
+    check.expect(group, "remainder from phase 6", model.zero_sum_steps([5, 3, 0, -1, 2, 7, 1, 4], 6),
+                 [2, 0, -3, -3, 0, 5, -2, 1])
+
+    # With no accumulation, each coefficient steps by its leak alone
+    coefficients = np.array([-512, 511, 16, -16, 48, -48, 17, -17])
+    new, limit = model.update_term(coefficients, np.zeros(8, np.int64), 7, rule="1.1", iteration=0)
+    check.expect(group, "leak at the limits and ties", new, [-496, 495, 16, -16, 46, -46, 16, -16])
+    check.condition(group, "leak keeps common mode", int(new.sum()) == int(coefficients.sum()))
+
+    # A step of 17 units less a leak of 15, then a term that the leak's 16 does not save
+    unit = 1 << 15
+    accumulators = np.array([-17, 17, 0, 0, 0, 0, 0, 0]) * unit
+    coefficients = np.array([480, -480, 0, 0, 0, 0, 0, 0])
+    new, limit = model.update_term(coefficients, accumulators, 7, rule="1.1", iteration=0)
+    check.expect(group, "step with leak", new, [482, -482, 0, 0, 0, 0, 0, 0])
+    coefficients = np.array([511, -512, 0, 0, 0, 0, 0, 0])
+    accumulators = np.array([-33, 33, 0, 0, 0, 0, 0, 0]) * unit
+    new, limit = model.update_term(coefficients, accumulators, 7, rule="1.1", iteration=0)
+    check.expect(group, "term held past the range", new, coefficients)
+    check.condition(group, "limit flag with the leak", limit)
 
 
 def check_zero_forcing(check):
@@ -317,7 +350,7 @@ def check_long_single_tone(check):
     check.condition("bounds", "range hold exercised", holds > 0)
 
 
-UNIT_CHECKS = [check_rounding, check_saturation, check_zero_sum, check_range_hold,
+UNIT_CHECKS = [check_rounding, check_saturation, check_zero_sum, check_range_hold, check_release_1_1,
                check_zero_forcing, check_filters, check_schedule, check_output_port, check_terms]
 
 
