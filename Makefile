@@ -91,6 +91,7 @@ drift-study:
 	mkdir -p build/model
 	python3 model/drift_study.py --jobs 12 --json build/model/drift_study.json | tee build/model/drift_study.txt
 	python3 model/drift_study.py --part strong | tee build/model/drift_strong.txt
+	python3 model/drift_study.py --part profile | tee build/model/drift_profile.txt
 
 cases:
 	python3 model/gen_cases.py

@@ -4,7 +4,10 @@ Scioto-BMC design review
 The plan was reviewed against the requirements before design work started,
 and a second reading of the plan added cases 11 to 14. The change to
 ``TERMS = 4``, made after the first full-size synthesis, was reviewed in the
-same way and added cases 15 to 22. Each row gives the
+same way and added cases 15 to 22. Release 1.1's change to the coefficient
+update was reviewed against the requirements, the specification and the
+patch by a reviewer who had no part in it, and added cases 23 and 24. Each
+row gives the
 failing case as found, the fix that the specification now carries, and the
 test or run that covers it. Runs are named as in the testbench's test plan and
 the flow's run records.
@@ -187,3 +190,34 @@ the flow's run records.
        regressor paths that the fanout limit names. The fanout report lists
        them apart.
      - fanout report after cloning
+   * - 23
+     - The leak's dead band lies around zero, not around the term's mean. A
+       loaded profile with a common mode, such as 22, 10, 22, 10 and so on
+       (mean 16), is pulled by 1 LSB an update on phases above 16, while the
+       same pattern around zero never moves. The specification claimed a
+       pull toward the mean, and the study judged only banks from reset.
+     - minor
+     - The Update section states the dead band around zero and its effect on
+       a loaded profile. The study loads profiles at offsets of 0, 16 and
+       208: release 1.1 loses at most 1.3 dB at 16 and stays 10 dB or more
+       below release 1.0 on the broadband input at every offset.
+     - ``make drift-study``, profile table; specification's Excitation
+       section
+   * - 24
+     - Two sentences of the Excitation section contradicted its table: the
+       single tone at 648 MHz was counted as held near -60 dBc, and its rise
+       was given as 3 dB in 20 iterations (2.4 dB, then 0.8 dB more).
+     - minor
+     - The sentences name the inputs that are held and give the single
+       tone's rise as measured.
+     - ``make drift-study``, fix table
+
+The same review worked these cases through without finding a fault:
+accumulators at plus and minus (2^23 - 1), STEP 0 to 15, coefficients at
+-512, 511 and the leak's ties, the width of every intermediate signal of the
+update, the range check with the leak, the first phase for ITERATION 0 to 8
+and at 65535 (20,498 update sequences on the patched update unit against the
+formula and the model), CONTROL writes in each phase, core and register
+resets in the middle of an update, and the bank and profile-load paths. The
+checks of the patched testbench (``eco/tb.patch``) and of the ECO layout were
+not part of this review.

@@ -223,12 +223,13 @@ common mode, but they do not converge to the mismatch.
 
 The bit-exact model gives the figures below for release 1.1 (``make
 drift-study``: STEP 7, 1,000 iterations, the workload case's mismatch, seeds
-1 to 3, images averaged over ten updates and over the seeds). Every input below
-1.125 GHz is held near -60 dBc or lower through 1,000 iterations. Inputs with
-content above the group rate still end 1 to 4 dB above their starting image
-power, so on those the host should freeze the loop and load a stored
-profile. Under a single tone the images rise by about 3 dB in the first 20
-iterations and then stay, because one tone cannot tell the terms apart.
+1 to 3, images averaged over ten updates and over the seeds). Every input
+below 1.125 GHz with two or more tones, or broadband, is held near -60 dBc or
+lower through 1,000 iterations. Inputs with content above the group rate
+still end 1 to 4 dB above their starting image power, so on those the host
+should freeze the loop and load a stored profile. Under a single tone the
+images rise by 2.4 dB in the first 20 iterations and by 0.8 dB more by
+iteration 1,000, because one tone cannot tell the terms apart.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +401,40 @@ release 1.0, whose coefficients reach the range limit and hold 237 terms
 (``make drift-study``, its second table). A mismatch that large is better
 served by a stored profile.
 
+Every run above starts from the reset bank, whose terms have no common mode.
+A loaded profile may have one, and the leak's dead band then sits off the
+term's mean (see the Update section). Loading profile 1 with every
+coefficient at the same offset and running 300 iterations (seed 1, ``make
+drift-study``, its third table) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input, release
+     - Offset 0
+     - Offset 16
+     - Offset 208
+   * - three tones below 1.125 GHz, 1.0
+     - -60.1
+     - -59.9
+     - -55.7
+   * - three tones below 1.125 GHz, 1.1
+     - -65.1
+     - -63.9
+     - -65.2
+   * - broadband below 1.125 GHz, 1.0
+     - -48.7
+     - -48.3
+     - -45.1
+   * - broadband below 1.125 GHz, 1.1
+     - -60.1
+     - -58.8
+     - -59.9
+
+An offset of 16, where half of a pattern can fall inside the dead band and
+half outside, costs release 1.1 about 1.3 dB, and it stays well below release
+1.0 at every offset.
+
 Iteration
 ~~~~~~~~~
 
@@ -475,10 +510,15 @@ flag in STATUS is set. ITERATION counts up and the limit flags are loaded at
 the edge that replaces the bank. A term is therefore never clipped in one phase only,
 which would change its common mode.
 
-The second part of ``q`` is a leak. Because the mean of ``q`` is removed,
-it pulls each coefficient toward its term's mean by about 1/32 of the
-difference in every iteration, and it is zero while ``|c[t][k]|`` is at
-most 16. The remainder ``rho`` goes to ``rho`` phases in turn from phase
+The second part of ``q`` is a leak. It is zero while ``|c[t][k]|`` is at
+most 16, so its dead band lies around zero, not around the term's mean.
+Every term has a common mode of zero from reset, because the loop never
+changes it, and the leak then pulls each coefficient beyond 16 LSB toward
+the term's mean by about 1/32 of its value in every iteration, since the
+mean of ``q`` is removed. A profile loaded with a common mode shifts the
+pattern against the dead band: a term of 22, 10, 22, 10 and so on (mean 16)
+is pulled toward 16, while the same pattern around zero is left alone. The
+Excitation section gives the loop's figures from such profiles. The remainder ``rho`` goes to ``rho`` phases in turn from phase
 ``p``. The constant 40503 is 2^16 divided by the golden ratio, so ``p``
 follows the fractional parts of ``n / 1.618``. Every phase starts the
 remainder nearly equally often over any run of iterations, and no periodic

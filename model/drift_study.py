@@ -28,6 +28,7 @@ CHECKPOINTS = [20, 100, 300, 500, 1000]
 WORSE_DB = 0.5
 STRONG_BINS = [757, 1390]
 STRONG_ITERATIONS = 300
+PROFILE_ITERATIONS = 300
 
 # Held terms step by zero: no accumulator reaches 2^38.
 HELD = 24
@@ -84,6 +85,21 @@ def strong_one(job):
     return {"label": label, "before": before, "images": images,
             "largest": int(np.abs(result.updates[-1].bank).max()),
             "held": int(sum(sum(u.limits) for u in result.updates))}
+
+
+def profile_one(job):
+    rule, offset, case, iterations = job
+    groups = scenarios.groups_for(iterations, tail=excitation.FFT_GROUPS + 64)
+    inputs, bandwidths = excitation.build_inputs(groups, 1, False)
+    name, bins, amplitudes, make = inputs[case]
+    write = model.ControlWrite(edge=model.FIRST_CAPTURE + 1, profile=1)
+    engine = model.Engine(np.ones(groups, bool), make(), model.DESIGN_TERMS, [write], rule)
+    engine.profile_memory[model.LANES:2 * model.LANES, :] = offset
+    result = engine.run()
+    with np.errstate(divide="ignore", invalid="ignore"):
+        images = [excitation.image_db(result.y, model.first_group_using(u.edge), bins)
+                  for u in result.updates]
+    return {"rule": rule, "offset": offset, "case": case, "images": images}
 
 
 def run_one(job):
@@ -202,7 +218,7 @@ def fix_table(results, seeds):
 
 def main():
     parser = argparse.ArgumentParser(description="Find the cause of the broadband drift and judge fixes")
-    parser.add_argument("--part", choices=["cause", "fix", "both", "strong"], default="both")
+    parser.add_argument("--part", choices=["cause", "fix", "both", "strong", "profile"], default="both")
     parser.add_argument("--iterations", type=int, default=1000)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--jobs", type=int, default=12)
@@ -226,6 +242,25 @@ def main():
             print(f"{row['label']:8s}{row['before']:8.1f}"
                   + "".join(f"{averaged(row['images'], n):11.1f}" for n in (20, 100, 300))
                   + f"{row['largest']:9d}{row['held']:12d}")
+        return 0
+
+    # Start from a loaded profile whose terms have a common mode, which the
+    # leak's dead band around zero does not follow
+    if args.part == "profile":
+        offsets = (0, 16, 208)
+        jobs = [(rule, offset, case, PROFILE_ITERATIONS) for rule in ("1.0", "1.1")
+                for offset in offsets for case in (0, BROADBAND)]
+        with multiprocessing.Pool(args.jobs) as pool:
+            rows = pool.map(profile_one, jobs)
+        print(f"Loaded profile with every coefficient at an offset, seed 1, STEP 7, "
+              f"{PROFILE_ITERATIONS} iterations, dBc after {PROFILE_ITERATIONS}")
+        print(f"{'input':30s}{'release':>8s}" + "".join(f"{f'offset {o}':>12s}" for o in offsets))
+        for case in (0, BROADBAND):
+            for rule in ("1.0", "1.1"):
+                cells = [next(r for r in rows if r["rule"] == rule and r["offset"] == o and r["case"] == case)
+                         for o in offsets]
+                print(f"{CASE_NAMES[case]:30s}{rule:>8s}"
+                      + "".join(f"{averaged(c['images'], PROFILE_ITERATIONS):12.1f}" for c in cells))
         return 0
 
     # List the runs
