@@ -221,3 +221,11 @@ formula and the model), CONTROL writes in each phase, core and register
 resets in the middle of an update, and the bank and profile-load paths. The
 checks of the patched testbench (``eco/tb.patch``) and of the ECO layout were
 not part of this review.
+
+The reviewed patch formed ``p`` from ITERATION within the update's last
+stage. That path missed setup by about 100 ps in the first ECO layout, so the
+patch now loads ``p`` into three flip-flops in the first cycle of UPDATE,
+while ITERATION holds still, and the formula is unchanged. This retiming was
+not reviewed again. The review's 20,498 update sequences were run once more
+on the retimed update unit, outside the repository, with no mismatch, and
+the patched testbench and the equivalence proofs of release 1.1 cover it.

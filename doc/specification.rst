@@ -388,8 +388,9 @@ fourth phase harmonic of term 0 (142 to 158 LSB after 1,000 iterations in the
 runs above), a direction that the broadband input observes only weakly. The
 leak gives every such direction a pull of 1/32 an iteration toward the term's
 mean, and its dead band of 16 LSB leaves small coefficients to the gradient
-alone. D adds no register. It needs the ITERATION count, a multiplication by
-a constant and an adder in each phase. The margins of D on seeds 2 and 3 are
+alone. D needs the ITERATION count, a multiplication by a constant, an adder
+in each phase and three flip-flops, which hold ``p`` from the first cycle of
+UPDATE so that the multiplication stays out of the update's last stage. The margins of D on seeds 2 and 3 are
 small (0.41 and 0.05 dB), so the hold is met, not by much, on the broadband
 comb.
 
