@@ -89,3 +89,11 @@ handoff: $(FLOW)/final/$(DESIGN).gds flow/handoff.tcl constraints/func.sdc const
 crosstalk: $(FLOW)/route/$(DESIGN).def
 	FLOW_DIR=$(FLOW) XTALK_STAGE=route $(BACKEND_ROUTER) -log $(FLOW)/route/crosstalk.log tools/crosstalk_estimate.tcl > /dev/null
 	grep -A4 "^== route with coupling" $(FLOW)/route/crosstalk.log
+
+# The same estimate on a final stage, which an ECO build has in place of a
+# routing stage. The stage is not rebuilt here.
+.PHONY: crosstalk-final
+crosstalk-final:
+	@test -f $(FLOW)/final/$(DESIGN).odb || { echo "crosstalk-final: FAIL, no final database in $(FLOW)"; exit 1; }
+	FLOW_DIR=$(FLOW) XTALK_STAGE=final $(BACKEND_ROUTER) -log $(FLOW)/final/crosstalk.log tools/crosstalk_estimate.tcl > /dev/null
+	grep -A4 "^== final with coupling" $(FLOW)/final/crosstalk.log

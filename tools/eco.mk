@@ -1,0 +1,95 @@
+# Functional ECO on the released layout
+
+ECO_FLOW ?= build/flow_eco
+ECO_DIR ?= build/eco
+ECO_RELEASE ?= build/flow
+ECO_PATCH ?= eco/rtl.patch
+ECO_REGISTERS ?= eco/registers.txt
+
+.PHONY: eco-rtl eco-synth eco eco-registers-broken
+
+ifneq ($(abspath $(FLOW)),$(abspath $(ECO_FLOW)))
+
+eco-rtl: $(ECO_DIR)/rtl.log
+eco-synth: $(ECO_FLOW)/synth/$(DESIGN).v
+eco: $(ECO_FLOW)/final/$(DESIGN).gds
+
+# Patched copy of the RTL
+$(ECO_DIR)/inputs.sha256: $(RTL) $(ECO_PATCH) FORCE
+	$(stamp)
+
+$(ECO_DIR)/rtl.log: $(ECO_DIR)/inputs.sha256
+	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)/rtl
+	cp $(RTL) $(ECO_DIR)/rtl/
+	cd $(ECO_DIR) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH) 2>&1 | tee rtl.log.new
+	mv $(ECO_DIR)/rtl.log.new $@
+
+# Synthesis of the patched RTL by the flow's own rule, which reruns only when
+# the copied RTL's content changes. The shell lists the copy, because make
+# may hold an old listing of the folder.
+$(ECO_FLOW)/synth/$(DESIGN).v: $(ECO_DIR)/rtl.log FORCE
+	$(PINNED) $(MAKE) --no-print-directory synth FLOW=$(ECO_FLOW) RTL="$$(echo $(ECO_DIR)/rtl/*.sv)"
+
+# The release is named by absolute paths, so that make never runs the flow's
+# own rules on it.
+ECO_INPUTS := $(abspath $(ECO_RELEASE)/synth/$(DESIGN).v $(ECO_RELEASE)/final/$(DESIGN).odb \
+  $(ECO_RELEASE)/floorplan/outline.txt)
+ECO_SCRIPTS := flow/eco.tcl flow/scan.tcl tools/eco_settings.tcl scripts/eco_cones.py $(BACKEND_SCRIPTS)
+
+# The ECO on a copy of the release's final database, in one router session.
+# The floorplan check reads the outline from the floorplan stage, which the
+# ECO keeps, so the release's record of it is copied. The session records
+# the scan chains itself.
+$(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/$(DESIGN).v $(ECO_INPUTS) $(ECO_REGISTERS) $(ECO_SCRIPTS) FORCE
+	$(stamp)
+
+$(ECO_FLOW)/eco/summary.txt: $(ECO_FLOW)/eco/inputs.sha256
+	rm -f $@
+	mkdir -p $(ECO_FLOW)/floorplan
+	cp $(abspath $(ECO_RELEASE)/floorplan/outline.txt) $(ECO_FLOW)/floorplan/
+	FLOW_DIR=$(ECO_FLOW) ECO_RELEASE=$(abspath $(ECO_RELEASE)) ECO_REGISTERS=$(ECO_REGISTERS) \
+	  $(BACKEND_ROUTER) -log $(@D)/eco.log flow/eco.tcl > /dev/null
+	@test -f $@ || { echo "eco: FAIL, no summary; see $(@D)/eco.log"; exit 1; }
+
+# GDS of the ECO's final DEF, as the flow's gds rule makes it
+$(ECO_FLOW)/final/$(DESIGN).gds: $(ECO_FLOW)/eco/summary.txt scripts/merge_gds.py
+	$(PINNED) $(PYTHON) scripts/merge_gds.py --def $(ECO_FLOW)/final/$(DESIGN).def --out $@ 2>&1 | tee $(@D)/merge_gds.log
+	cat $<
+
+# Two bad copies of the register list, each of which the comparison must
+# refuse: one without its last pattern, whose registers then change
+# unlisted, and one with a pattern that matches no register
+ECO_BROKEN := $(ECO_DIR)/registers_broken
+ECO_LEFS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x128 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
+ECO_CONES = $(PINNED) $(PYTHON) scripts/eco_cones.py --old $(abspath $(ECO_RELEASE)/synth/$(DESIGN).v) \
+  --new $(ECO_FLOW)/synth/$(DESIGN).v --lef $(ECO_LEFS) --liberty $(LIBERTY)
+
+eco-registers-broken: $(ECO_FLOW)/synth/$(DESIGN).v
+	rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN)
+	last=$$(grep -v '^\s*#' $(ECO_REGISTERS) | grep . | tail -1); \
+	grep -vxF "$$last" $(ECO_REGISTERS) > $(ECO_BROKEN)/short.txt; \
+	echo "eco-registers-broken: without $$last"
+	{ cat $(ECO_REGISTERS); echo 'u_update.no_such_register*'; } > $(ECO_BROKEN)/extra.txt
+	for list in short extra; do \
+	  if $(ECO_CONES) --registers $(ECO_BROKEN)/$$list.txt --work $(ECO_BROKEN)/$$list \
+	    --out $(ECO_BROKEN)/$$list/cones.tcl > $(ECO_BROKEN)/$$list.log 2>&1; then \
+	    echo "eco-registers-broken: FAIL, the comparison took $$list.txt"; exit 1; fi; \
+	  grep "^eco_cones: FAIL" $(ECO_BROKEN)/$$list.log; \
+	done
+	grep -q "^eco_cones: FAIL, .* not listed" $(ECO_BROKEN)/short.log
+	grep -q "^eco_cones: FAIL, pattern u_update.no_such_register\* .* matches no register" $(ECO_BROKEN)/extra.log
+	@echo "eco-registers-broken: PASS, the comparison refused both lists"
+
+else
+
+# The ECO build holds a synthesis and a final stage, and the records of the
+# others that the checks read. A check of its final stage waits on the ECO's
+# summary, because the flow's own rules would build every stage again in this
+# folder from the unpatched RTL.
+override STAGE_DEF = $(if $(filter final,$(STAGE)),$(ECO_FLOW)/eco/summary.txt,$(FLOW)/$(STAGE)/$(DESIGN).def)
+
+eco-rtl eco-synth eco eco-registers-broken:
+	@echo "$@: run it with the release's FLOW, not FLOW=$(FLOW)"; exit 1
+
+endif
