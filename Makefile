@@ -20,6 +20,7 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -e
 include tools/tools.mk
 include tools/backend.mk
 include tools/own_checks.mk
+include tools/eco.mk
 
 synth: $(FLOW)/synth/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).def
@@ -75,7 +76,7 @@ early: $(FLOW)/place/$(DESIGN).def
 # ---------------------------------------------------------------------------
 # Model, vectors and the sign-off command's function checks
 
-.PHONY: model excitation cases cases-check function ci signoff signoff-record
+.PHONY: model excitation drift-study cases cases-check function ci signoff signoff-record
 
 model:
 	python3 model/check_model.py
@@ -105,12 +106,32 @@ cases-check:
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# Release 1.1's testbench, patched in a copy beside the patched RTL
+.PHONY: eco-sources eco-tb eco-cases-check eco-function
+eco-sources: eco-rtl eco-tb
+eco-tb: build/eco/tb/scioto_bmc_tb.sv
+
+build/eco/tb/scioto_bmc_tb.sv: tb/scioto_bmc_tb.sv eco/tb.patch
+	rm -rf build/eco/tb && mkdir -p build/eco/tb
+	cp tb/scioto_bmc_tb.sv build/eco/tb/
+	cd build/eco && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
+
+# Regenerate release 1.1's vectors apart and hold the committed ones to them
+eco-cases-check:
+	rm -rf build/eco/cases
+	python3 model/gen_cases.py --rule 1.1 --out build/eco/cases
+	diff -r build/eco/cases eco/cases
+
+eco-function: eco-sources
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function
+
 # Everything that continuous integration runs
 ci:
 	scripts/run_ci.sh
 
 # ---------------------------------------------------------------------------
-# Whole sign-off of the routed layout, then the project's own scripts on it.
+# Whole sign-off of release 1.0's routed layout and the project's own scripts on
+# it, then the same for release 1.1's ECO layout.
 # Every step runs, and the target fails at the end if any of them failed.
 
 signoff: gds
@@ -122,7 +143,45 @@ signoff: gds
 	$(MAKE) check-floorplan STAGE=place || status=1; \
 	$(MAKE) check-floorplan STAGE=final || status=1; \
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist XCHECK_NETLIST=$(FLOW)/final/$(DESIGN).v || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
+
+# Whole sign-off of release 1.1, the ECO layout, and the same project
+# scripts on it, with its checks under build/checks/eco
+ECO_SIGNOFF := build/signoff-eco
+ECO_CHECKS := build/checks/eco
+ECO_FINAL := build/flow_eco/final/$(DESIGN)
+
+.PHONY: signoff-eco signoff-eco-full signoff-eco-record
+signoff-eco: eco
+	status=0; \
+	$(MAKE) signoff-eco-full || status=1; \
+	$(MAKE) lockup-links LOCKUP_DEF=$(ECO_FINAL).def LOCKUP_SPEF=$(ECO_SIGNOFF)/parasitics \
+	  LOCKUP_DIR=$(ECO_CHECKS)/lockup_links || status=1; \
+	mkdir -p $(ECO_CHECKS); \
+	python3 scripts/power_breakdown.py $(ECO_SIGNOFF) | tee $(ECO_CHECKS)/power_breakdown.rpt || status=1; \
+	$(MAKE) risks LOCKUP_DEF=$(ECO_FINAL).def LOCKUP_SPEF=$(ECO_SIGNOFF)/parasitics RISKS_DIR=$(ECO_CHECKS)/risks || status=1; \
+	$(MAKE) reports STAGE=final FLOW=build/flow_eco || status=1; \
+	$(MAKE) check-floorplan STAGE=final FLOW=build/flow_eco || status=1; \
+	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist FLOW=build/flow_eco CHECKS=$(ECO_CHECKS) \
+	  SCAN_NETLIST=$(ECO_FINAL).v XCHECK_RTL=build/eco/rtl XCHECK_NETLIST=$(ECO_FINAL).v || status=1; \
+	$(MAKE) crosstalk-final || status=1; \
+	$(MAKE) crosstalk-final FLOW=build/flow_eco || status=1; \
+	exit $$status
+
+# Hand-off views of release 1.1, from the ECO's final database, read back
+# like release 1.0's. The final stage is made by the ECO, never by the flow's
+# own rules in that folder.
+.PHONY: handoff-eco
+handoff-eco: eco
+	$(MAKE) handoff check-handoff FLOW=build/flow_eco CHECKS=$(ECO_CHECKS) \
+	  -o build/flow_eco/final/$(DESIGN).gds -o build/flow_eco/final/$(DESIGN).def
+
+signoff-eco-full: eco eco-sources
+	$(PINNED) signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF)
+
+signoff-eco-record: eco eco-sources
+	signoff run signoff/$(DESIGN)_eco.toml --record --out $(ECO_SIGNOFF)
 
 # Setup and hold of every chain link through a lockup latch in scan shift, at
 # SS and FF, on the final DEF with the parasitics of the whole sign-off run

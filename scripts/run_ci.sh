@@ -26,27 +26,39 @@ step() {
 
 mkdir -p build/ci
 
-# Model checks and the committed vectors
+# Count a background step once it ends
+collect() {
+  local name=$1 pid=$2
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed at $(date +%H:%M:%S)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED at $(date +%H:%M:%S); last lines of build/ci/$name.log:"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+# Model checks and the committed vectors of both releases
 step model make model
 step cases make cases-check
+step eco-cases make eco-cases-check
 
-# Sign-off function checks beside the layout flow
+# Sign-off function checks of release 1.0 and of the release 1.1 patch,
+# beside the layout flow
 echo "ci: function started at $(date +%H:%M:%S)"
 make function > build/ci/function.log 2>&1 &
 function_pid=$!
+step eco-sources make eco-sources
+echo "ci: eco-function started at $(date +%H:%M:%S)"
+make eco-function > build/ci/eco-function.log 2>&1 &
+eco_function_pid=$!
 step flow make flow-ci
 step early make early
 
-# Count the background step once it ends
-if wait $function_pid; then
-  passed=$((passed + 1))
-  echo "ci: function passed at $(date +%H:%M:%S)"
-else
-  failed=$((failed + 1))
-  failures+=("function")
-  echo "ci: function FAILED at $(date +%H:%M:%S); last lines of build/ci/function.log:"
-  tail -n 40 build/ci/function.log
-fi
+collect function $function_pid
+collect eco-function $eco_function_pid
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,925 @@
+# Functional ECO stage
+
+source flow/backend.tcl
+source flow/scan.tcl
+
+set release $::env(ECO_RELEASE)
+set work $flow_dir/eco
+set started [clock seconds]
+file mkdir $work $flow_dir/final
+
+read_db $release/final/$design.odb
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
+} else {
+  source tools/eco_settings.tcl
+}
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Worst slack of each corner and side: {slow setup X slow hold X ...}
+proc worst_slacks {} {
+  set figures {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      lappend figures $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    }
+  }
+  return $figures
+}
+
+proc elapsed {} {
+  expr {[clock seconds] - $::started}
+}
+
+# Note every cell of the release but fill, with its master and place
+proc is_fill {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+}
+set release_cells {}
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict set release_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# Count the cells of the release that have moved or changed master
+proc release_moves {step} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::release_cells $name] &&
+        [dict get $::release_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr count
+    }
+  }
+  puts "eco: $count cells of the release moved or resized after $step"
+  return $count
+}
+
+# Time the release on its extracted wires
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_slack "release 1.0"
+set before [worst_slacks]
+
+# Compare the netlists and hold the register list to them. The script fails
+# on a pattern that matches nothing and on an unlisted register whose cone
+# changes.
+set lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+foreach ram $rams {
+  lappend lefs $platform/lef/$ram.lef
+}
+set libraries {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend libraries {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+lappend libraries $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set cones $work/cones.tcl
+file delete $cones
+puts "eco: comparing the synthesized netlists"
+set status [catch {
+  exec python3 scripts/eco_cones.py --old $release/synth/$design.v --new $flow_dir/synth/$design.v \
+    --registers $::env(ECO_REGISTERS) --lef {*}$lefs --liberty {*}$libraries \
+    --work $work --out $cones 2>@1
+} output]
+puts $output
+if {$status} {
+  error "eco: the netlists and the register list disagree"
+}
+source $cones
+
+# Index the registers by name without the mapping suffix, and their copies
+set registers {}
+set copies {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set base [lindex [split $name $] 0]
+  if {[regexp {_clone\d+$} $name]} {
+    dict lappend copies $base $inst
+  } else {
+    dict set registers $base $inst
+  }
+}
+puts "eco: [dict size $registers] registers and [dict size $copies] copied ones in the release"
+
+# Take fillers out and start the incremental route before any edit
+set fillers {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# Note the nets whose pins change
+set touched {}
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getId] $net
+  }
+}
+
+# Add the new registers as scan flops beside the release's register that is
+# most like them, on its clock and scan enable net
+set new_registers {}
+foreach entry $eco_new_registers {
+  lassign $entry owner name master clock neighbours
+  set scan_master [$db findMaster [string map {DFFHQN SDFH} $master]]
+  if {$scan_master eq "NULL"} {
+    error "eco: no scan twin of $master for $owner"
+  }
+  set neighbour ""
+  foreach candidate $neighbours {
+    set base [lindex [split [string map {\\ {}} $candidate] $] 0]
+    if {[dict exists $registers $base]} {
+      set neighbour [dict get $registers $base]
+      break
+    }
+  }
+  if {$neighbour eq ""} {
+    error "eco: no register of the release on clock $clock for $owner"
+  }
+  # Escape the bus brackets, as the release's names have them
+  set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $name]]
+  foreach pin {CLK SE} {
+    set net [[$neighbour findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  set output [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9]+} $owner _]_qn"]
+  [$inst findITerm QN] connect $output
+  $inst setLocation {*}[$neighbour getLocation]
+  dict set registers $owner $inst
+  lappend new_registers $inst
+  puts "eco: new register $owner ([$scan_master getName]) on the clock of [$neighbour getName]"
+}
+
+# List the scan elements that a net feeds, through buffers and inverters:
+# scan inputs of flops, lockup latches and scan_out ports
+proc scan_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend sinks out
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+        lappend sinks $iterm
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Trace every chain from its scan_in port: {chain {flops}}
+proc trace_chains {} {
+  set chains {}
+  set count [llength [lsearch -all [lmap bterm [$::block getBTerms] {$bterm getName}] {scan_in*}]]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        error "eco: chain $chain branches or ends after [llength $flops] flops ([llength $sinks] scan loads)"
+      }
+      if {$sinks eq "out"} {
+        break
+      }
+      set inst [[lindex $sinks 0] getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+      } else {
+        set net [[$inst findITerm Q] getNet]
+      }
+    }
+    dict set chains $chain $flops
+  }
+  return $chains
+}
+
+# Find the release's net behind each cone leaf
+set nets {}
+foreach leaf $eco_leaves {
+  lassign $leaf key kind owner pin
+  switch $kind {
+    register {
+      if {![dict exists $registers $owner]} {
+        error "eco: register $owner is not in the release"
+      }
+      set inst [dict get $registers $owner]
+      if {$pin ne "QN" || ![string match SDFH* [[$inst getMaster] getName]]} {
+        error "eco: the cone reads $owner/$pin, and the release has [[$inst getMaster] getName] with QN"
+      }
+      set iterm [$inst findITerm QN]
+    }
+    macro {
+      set inst [$block findInst $owner]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
+        error "eco: no pin $owner/$pin in the release"
+      }
+    }
+    port {
+      set bterm [$block findBTerm $owner]
+      if {$bterm eq "NULL"} {
+        error "eco: no port $owner in the release"
+      }
+      set net [$bterm getNet]
+      # Read an input after its port buffer
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      dict set nets $key $net
+      continue
+    }
+    default {
+      error "eco: cone leaf $key of kind $kind"
+    }
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "eco_open_[llength [dict keys $nets]]"]
+    $iterm connect $net
+  }
+  dict set nets $key $net
+}
+
+# Copy the cones
+set added {}
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: cannot add $name ($master)"
+  }
+  foreach {pin target} $pins {
+    if {![dict exists $nets $target]} {
+      dict set nets $target [odb::dbNet_create $block $target]
+    }
+    set net [dict get $nets $target]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend added $inst
+}
+lappend added {*}$new_registers
+puts "eco: [llength $added] cells added"
+
+# Connect each listed register, with its copies, to its new cone
+set old_nets {}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint kind owner pin target
+  set net [dict get $nets $target]
+  set iterms {}
+  switch $kind {
+    register {
+      if {![dict exists $registers $owner]} {
+        error "eco: register $owner is not in the release"
+      }
+      lappend iterms [[dict get $registers $owner] findITerm $pin]
+      if {[dict exists $copies $owner]} {
+        foreach copy [dict get $copies $owner] {
+          lappend iterms [$copy findITerm $pin]
+        }
+      }
+    }
+    macro - clock_gate {
+      set inst [$block findInst $owner]
+      lappend iterms [$inst findITerm $pin]
+    }
+    output {
+      set port_net [[$block findBTerm $owner] getNet]
+      set driver ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "eco: output $owner has no port buffer"
+      }
+      lappend iterms [$driver findITerm A]
+    }
+  }
+  foreach iterm $iterms {
+    set old [$iterm getNet]
+    if {$old eq $net} {
+      continue
+    }
+    if {$old ne "NULL"} {
+      $iterm disconnect
+      touch $old
+      lappend old_nets $old
+    }
+    $iterm connect $net
+    touch $net
+  }
+}
+puts "eco: [llength $old_nets] register pins moved to their new cones"
+
+# Sweep the cells that drive nothing any more, back through their inputs.
+# Registers, macros, clock gates, port buffers, taps and clock-tree cells stay.
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc sweepable {inst} {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(SDFH|DFF|ICG|DLL|DHL|TAPCELL)} $master]
+      || [regexp {^(input|output)_buffer} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || ([$iterm isOutputSignal] && [loads $net] > 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+set removed {}
+set gone {}
+set queue {}
+foreach net $old_nets {
+  lappend queue [list [$net getId] $net]
+}
+set old_items $queue
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item id net
+  if {[dict exists $gone $id] || [loads $net] > 0} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![sweepable $driver]} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $other
+    } else {
+      lappend inputs $other
+    }
+  }
+  lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+  odb::dbInst_destroy $driver
+  foreach other $outputs {
+    if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+      dict unset touched [$other getId]
+      dict set gone [$other getId] 1
+      odb::dbNet_destroy $other
+    }
+  }
+  foreach other $inputs {
+    touch $other
+    lappend queue [list [$other getId] $other]
+  }
+}
+
+# Drop the nets left with no pin
+foreach item $old_items {
+  lassign $item id net
+  if {![dict exists $gone $id] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $id
+    dict set gone $id 1
+    odb::dbNet_destroy $net
+  }
+}
+
+set cells_copied [llength $added]
+puts "eco: [llength $added] cells copied, [llength $removed] cells swept"
+global_connect
+
+# Place each new cell at the centroid of the pins it connects, by repeated
+# averaging, since most of them connect only to other new cells
+set new_ids {}
+foreach inst $added {
+  dict set new_ids [$inst getId] 1
+}
+set net_fixed {}
+set net_cells {}
+set cell_nets {}
+set all_x 0.0
+set all_y 0.0
+set all_count 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set id [$net getId]
+    dict lappend cell_nets [$inst getId] $id
+    if {[dict exists $net_cells $id]} {
+      dict lappend net_cells $id [$inst getId]
+      continue
+    }
+    dict set net_cells $id [list [$inst getId]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[dict exists $new_ids [$other_inst getId]]} {
+        continue
+      }
+      lassign [centre $other_inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    dict set net_fixed $id [list $sum_x $sum_y $count]
+    set all_x [expr {$all_x + $sum_x}]
+    set all_y [expr {$all_y + $sum_y}]
+    incr all_count $count
+  }
+}
+set position {}
+foreach inst $added {
+  dict set position [$inst getId] [list [expr {$all_x / $all_count}] [expr {$all_y / $all_count}]]
+}
+for {set round 0} {$round < 40} {incr round} {
+  set net_sum {}
+  dict for {id cells} $net_cells {
+    lassign [dict get $net_fixed $id] sum_x sum_y count
+    foreach cell $cells {
+      lassign [dict get $position $cell] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    dict set net_sum $id [list $sum_x $sum_y [expr {$count + [llength $cells]}]]
+  }
+  dict for {cell ids} $cell_nets {
+    lassign [dict get $position $cell] x y
+    set pull_x 0.0
+    set pull_y 0.0
+    set weight 0
+    foreach id $ids {
+      lassign [dict get $net_sum $id] sum_x sum_y count
+      if {$count > 1} {
+        set pull_x [expr {$pull_x + ($sum_x - $x) / ($count - 1)}]
+        set pull_y [expr {$pull_y + ($sum_y - $y) / ($count - 1)}]
+        incr weight
+      }
+    }
+    if {$weight} {
+      dict set position $cell [list [expr {$pull_x / $weight}] [expr {$pull_y / $weight}]]
+    }
+  }
+}
+foreach inst $added {
+  lassign [dict get $position [$inst getId]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Keep placement and repair to the new cells and the changed nets. The rest
+# of the layout is locked around each repair and legalization, because the
+# repair shifts neighbours to make room, and marked dont_touch until the last
+# repair.
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getId]]} {
+    dict set changed_nets [$net getId] 1
+  } elseif {[$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_ids [$inst getId]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: [llength $added] new cells and [dict size $changed_nets] changed nets"
+proc lock_others {} {
+  set ::locked {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::new_ids [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked $inst
+    }
+  }
+}
+proc unlock_others {} {
+  foreach inst $::locked {
+    $inst setPlacementStatus PLACED
+  }
+  set ::locked {}
+}
+
+# Note the cells that repair adds
+proc note_new_cells {} {
+  foreach inst [$::block getInsts] {
+    if {![$inst isDoNotTouch] && ![dict exists $::new_ids [$inst getId]]} {
+      dict set ::new_ids [$inst getId] 1
+    }
+  }
+}
+
+# Spread the new cells from their centroids among the locked ones. Left at
+# the centroids, thousands of cells pile up where the old cones stood, and
+# the router then finds more nets than tracks there.
+lock_others
+global_placement -incremental -skip_io
+release_moves "global placement"
+detailed_placement
+unlock_others
+check_placement
+release_moves "legalization"
+puts "eco: new cells placed, [elapsed] s"
+
+# Put each new register, where it is placed, on a shortest chain, just
+# ahead of the nearest flop of its clock, so that any lockup latch before
+# that flop serves it too. Stitched earlier, the register would be drawn
+# away from its logic towards a chain in another part of the die.
+set chains [trace_chains]
+foreach inst $new_registers {
+  set shortest [tcl::mathfunc::min {*}[lmap {chain flops} $chains {llength $flops}]]
+  set root [clock_root [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance Inf
+  dict for {chain flops} $chains {
+    if {[llength $flops] != $shortest} {
+      continue
+    }
+    foreach flop $flops {
+      if {[clock_root [$flop findITerm CLK]] ne $root} {
+        continue
+      }
+      lassign [$flop getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $flop
+        set best_chain $chain
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no chain of $shortest flops has a flop on $root for [$inst getName]"
+  }
+  set input [$best findITerm SI]
+  set net [$input getNet]
+  $best setDoNotTouch 0
+  $net setDoNotTouch 0
+  $input disconnect
+  [$inst findITerm SI] connect $net
+  $input connect [[$inst findITerm QN] getNet]
+  $best setDoNotTouch 1
+  touch $net
+  set flops [dict get $chains $best_chain]
+  dict set chains $best_chain [linsert $flops [lsearch -exact $flops $best] $inst]
+  puts [format "eco: %s on chain %d ahead of %s, %.1f um away" [$inst getName] $best_chain [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# Repair on the placement, before any wire of the change is routed
+estimate_parasitics -placement
+report_slack "after the edit, placed"
+lock_others
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+release_moves "repair"
+note_new_cells
+detailed_placement
+unlock_others
+check_placement
+
+# Route the changed nets globally
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "after repair on the placement, on global routes"
+
+# List the pins, masters and places on every net that repair may change
+proc net_states {} {
+  set states {}
+  foreach net [$::block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+
+# Repair setup on the global routes
+global_route -start_incremental
+lock_others
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+release_moves "repair"
+note_new_cells
+detailed_placement
+unlock_others
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "after repair on global routes"
+
+# Route in detail on M2 to M7. Where the change is dense the router can
+# stop with violations left, and a second run from its result clears them.
+proc route_in_detail {step} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    detailed_route \
+      -bottom_routing_layer M2 -top_routing_layer M7 \
+      -output_drc $::work/route_drc.rpt \
+      -verbose 1
+    set violations [count_rule_violations $::work/drc.rpt]
+    puts "eco: $violations rule violations after detailed routing $step, run $attempt, [elapsed] s"
+    if {$violations == 0} {
+      break
+    }
+  }
+  release_moves "detailed routing $step"
+  return $violations
+}
+
+# Route the changed nets in detail
+set antenna_nets [check_antennas -report_file $work/antenna_global.rpt]
+puts "eco: $antenna_nets antenna violations on global routes"
+set rerouted [dict create]
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    dict set rerouted [$net getName] 1
+  }
+}
+set violations [route_in_detail "of the change"]
+
+# Repair slew, setup and hold on the extracted wires, and route what
+# changed. A round that leaves setup missed is followed by another, up to
+# three, while each gains.
+set previous -Inf
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -for_timing
+  report_slack "after detailed routing, round $round"
+  set setup [lindex [worst_slacks] 2]
+  if {$round > 1 && ($setup >= 0 || $setup <= $previous + 1)} {
+    break
+  }
+  set previous $setup
+  set states [net_states]
+  global_route -start_incremental
+  lock_others
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup
+  repair_timing -hold -hold_margin 6
+  release_moves "repair"
+  note_new_cells
+  detailed_placement
+  unlock_others
+  check_placement
+  set changes 0
+  dict for {name pins} [net_states] {
+    if {![dict exists $states $name] || [dict get $states $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set rerouted $name 1
+      incr changes
+    }
+  }
+  puts "eco: repair round $round changed $changes nets"
+  global_route -end_incremental
+  set violations [route_in_detail "after repair round $round"]
+  if {$violations > 0} {
+    error "eco: the routed change breaks $violations rules, see $work/drc.rpt"
+  }
+}
+# Close the last setup misses on extracted wires as the routing stage does,
+# in rounds that route, extract and undo a round that loses. Only the new
+# cells and the changed nets may change, and the rest stays locked.
+set setup [lindex [worst_slacks] 2]
+if {$setup < 0} {
+  set states [net_states]
+  lock_others
+  repair_eco_wires $platform
+  note_new_cells
+  unlock_others
+  check_placement
+  release_moves "routed repair"
+  dict for {name pins} [net_states] {
+    if {![dict exists $states $name] || [dict get $states $name] ne $pins} {
+      dict set rerouted $name 1
+    }
+  }
+  set violations [count_rule_violations $work/drc.rpt]
+  puts "eco: $violations rule violations after the routed repair"
+  if {$violations > 0} {
+    error "eco: the routed repair breaks $violations rules, see $work/drc.rpt"
+  }
+  extract_parasitics -for_timing
+  report_slack "after the routed repair"
+}
+
+set antenna_nets [check_antennas -report_file $work/antenna.rpt]
+puts "eco: $antenna_nets antenna violations"
+if {$antenna_nets > 0} {
+  error "eco: the routed change has $antenna_nets antenna violations, see $work/antenna.rpt"
+}
+
+# Lift dont_touch
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+set nets_rerouted [dict size $rerouted]
+puts "eco: $nets_rerouted nets routed again, [elapsed] s"
+
+# Fill as the finishing stage does
+filler_placement $fillers
+global_connect
+check_placement
+set markers [count_rule_violations $work/drc.rpt]
+puts "eco: $markers rule violations after fill"
+if {$markers > 0} {
+  error "eco: the filled layout breaks $markers rules, see $work/drc.rpt"
+}
+
+# Trace the chains once more and record their lengths where the scan checks
+# read them, in the global stage's log of a flow build
+set chains [trace_chains]
+set chained [tcl::mathop::+ {*}[lmap {chain flops} $chains {llength $flops}]]
+set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+if {$chained != $scan_flops} {
+  error "eco: $chained of $scan_flops scan flops are on a chain"
+}
+file mkdir $flow_dir/global
+set record [open $flow_dir/global/global.log w]
+puts $record "# Generated by flow/eco.tcl: the scan chains of the ECO's final stage, as the global stage records them"
+dict for {chain flops} $chains {
+  puts $record "scan: chain $chain has [llength $flops] flops"
+  puts "scan: chain $chain has [llength $flops] flops"
+}
+close $record
+
+# Write the layout, and the netlist without the fillers
+set folder $flow_dir/final
+write_db $folder/$design.odb
+write_def $folder/$design.def
+write_verilog -remove_cells $fillers $folder/$design.v
+write_sdc $folder/$design.sdc
+puts "saved final in $folder"
+
+# Time the extracted layout
+extract_parasitics -for_timing
+report_clock_arrivals
+report_clock_skew
+report_slack "after the ECO"
+report_design_area
+set after [worst_slacks]
+
+# Compare the cells with the release's. No cell of the release may have
+# moved or changed its master.
+set final_cells {}
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict set final_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+set added_names {}
+set changed_names {}
+dict for {name state} $final_cells {
+  if {![dict exists $release_cells $name]} {
+    lappend added_names $name
+  } elseif {[dict get $release_cells $name] ne $state} {
+    lappend changed_names $name
+  }
+}
+set removed_names [lmap name [dict keys $release_cells] {
+  if {[dict exists $final_cells $name]} continue
+  set name
+}]
+proc by_master {names cells} {
+  set counts {}
+  foreach name $names {
+    dict incr counts [regsub {x[0-9p]+.*$} [lindex [dict get $cells $name] 0] {}]
+  }
+  join [lmap {kind count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {list $count $kind}] ", "
+}
+foreach {file label names cells} [list cells_added.txt added $added_names $final_cells \
+    cells_removed.txt removed $removed_names $release_cells] {
+  set record [open $work/$file w]
+  puts $record "# Generated by flow/eco.tcl: cells $label by the ECO, with their masters"
+  foreach name [lsort $names] {
+    puts $record "$name [lindex [dict get $cells $name] 0]"
+  }
+  close $record
+  puts "eco: [llength $names] cells $label: [by_master $names $cells]"
+}
+puts "eco: lists in $work/cells_added.txt and $work/cells_removed.txt"
+if {[llength $changed_names]} {
+  error "eco: [llength $changed_names] cells of the release moved or changed master, such as [lindex $changed_names 0]"
+}
+
+# Summary
+set summary [open $work/summary.new w]
+puts $summary "# Generated by flow/eco.tcl"
+puts $summary "cells added: [llength $added_names] ($cells_copied copied from the cones, the rest by repair)"
+puts $summary "cells removed: [llength $removed_names]"
+puts $summary "registers added: [llength $new_registers], each on a scan chain"
+puts $summary "cells of the release moved or resized: [llength $changed_names]"
+puts $summary "nets rerouted: $nets_rerouted"
+puts $summary "rule violations: $markers, antenna violations: $antenna_nets"
+set missed {}
+foreach {corner side value} $after {corner_before side_before value_before} $before {
+  puts $summary [format "%s %s worst slack: %.1f ps before, %.1f ps after" $corner $side $value_before $value]
+  if {$value < 0} {
+    lappend missed [format "%s %s by %.1f ps" $corner $side [expr {-$value}]]
+  }
+}
+puts $summary "timing: [expr {[llength $missed] ? "MISSED, [join $missed {, }]" : "met at both corners"}]"
+puts $summary "run time: [elapsed] s"
+close $summary
+set record [open $work/summary.new]
+puts [read $record]
+close $record
+file rename -force $work/summary.new $work/summary.txt
