@@ -326,6 +326,9 @@ broadband input below 1.125 GHz: the images fell by 8 dB in 20 iterations and
 were back at their start by iteration 300, so the host had to freeze the loop
 by hand. Release 1.1 holds every input below 1.125 GHz for at least 1,000
 iterations in the model, and you no longer need to watch the images there.
+Release 1.1 is not yet signed off, and the hand-off views are release 1.0's.
+With release 1.0, freeze the loop on a broadband input once the images stop
+falling, because they drift back within 300 iterations.
 
 The bit-exact model shows this on the mismatch of the workload case. Images
 are the total power in the image bins over the signal power, and each "after"
@@ -403,7 +406,8 @@ specification defines the following actions.
 
 - On an input below 1.125 GHz with three or more tones, or broadband, leave
   the loop running. With release 1.1 it holds the images for as long as the
-  input lasts (1,000 iterations in the model), and no freeze is needed.
+  input lasts (1,000 iterations in the model), and no freeze is needed. With
+  release 1.0, freeze it on a broadband input once the images stop falling.
 - Two tones below 1.125 GHz held as well in the model (-69.1 dBc after 1,000
   iterations, mean of three seeds), although the specification expects one
   combination of the odd terms to stay unseen. If your input may stay at two

@@ -116,5 +116,14 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 26,587
 
+   * - ``r11_eco_release_1_1``, ECO layouts of release 1.1
+     - routed ECO, own report only, no sign-off
+     - -4.6 at best with every flop on a chain
+     - 
+     - +12.4
+     - 
+     - 0
+     - 26,587
+
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10. It is
 written by the sign-off command's ``--record`` option. Do not edit it by hand.
