@@ -583,9 +583,13 @@ proc note_new_cells {} {
 
 # Spread the new cells from their centroids among the locked ones. Left at
 # the centroids, thousands of cells pile up where the old cones stood, and
-# the router then finds more nets than tracks there.
+# the router then finds more nets than tracks there. The spread is timed,
+# because the copied cones hold the update's longest paths: placed by wire
+# length alone (with -skip_io, which also turns the placer's timing off),
+# their worst path ran 290 um between registers 36 um apart and missed
+# setup by 10.9 ps. The ports are fixed, so the placer leaves them.
 lock_others
-global_placement -incremental -skip_io
+global_placement -incremental -timing_driven
 release_moves "global placement"
 detailed_placement
 unlock_others
