@@ -1,9 +1,21 @@
 # ECO repair settings
 
-# The routing stage's repair for an ECO, whose changed ends miss by a few
-# picoseconds each. Repair every end within reach, not only the worst. The
-# kept cells and nets are dont_touch around it. More rounds, rounds for any
-# gain, or a setup margin of 5 ps each left the ECO 11 to 13 ps short.
+# Hold repair of an ECO round on extracted wires, with the coupling of
+# neighbouring wires as the routing stage times it, and without it again
+# after, so that setup repair and the final report time as the sign-off
+# command does
+proc repair_eco_hold {} {
+  time_with_coupling
+  repair_timing -hold -hold_margin 6
+  set_signoff_aim -off
+}
+
+# The routing stage's repair for an ECO whose changed ends still miss setup
+# after the routed rounds; since the copied cones are placed by timing, it
+# has not been needed. Repair every end within reach, not only the worst.
+# The kept cells and nets are dont_touch around it. More rounds, rounds for
+# any gain, or a setup margin of 5 ps each did worse on the earlier ECO
+# placed by wire length alone.
 proc repair_eco_wires {platform} {
   set_opt_config -close_reachable 1
   repair_routed_timing -hold_margin 6 \
