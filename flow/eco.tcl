@@ -734,7 +734,11 @@ set violations [route_in_detail "of the change"]
 
 # Repair slew, setup and hold on the extracted wires, and route what
 # changed. A round that leaves setup missed is followed by another, up to
-# three, while each gains.
+# three, while each gains. Hold is repaired with the coupling of
+# neighbouring wires, as the routing stage does: without it, the router's
+# coupling estimate found new scan and reset links that meet hold by 52 ps
+# on plain wires and miss it by up to 9.8 ps at FF, since the early edges of
+# long wires come sooner beside switching neighbours.
 set previous -Inf
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -for_timing
@@ -751,7 +755,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup
-  repair_timing -hold -hold_margin 6
+  repair_eco_hold
   release_moves "repair"
   note_new_cells
   detailed_placement
