@@ -125,5 +125,16 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 26,587
 
-``signoff.csv`` holds the main figures of the layout of runs 09 and 10. It is
+   * - ``r12_eco_closure``, ECO of release 1.1 placed by timing
+     - routed ECO, whole sign-off with ``--record``, SIGNOFF PASS
+     - +22.3
+     - 0
+     - +12.1
+     - 
+     - 0
+     - 26,587
+
+``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
+``scioto_bmc`` and those of release 1.1's ECO layout of run 12 under
+``scioto_bmc_eco``. It is
 written by the sign-off command's ``--record`` option. Do not edit it by hand.

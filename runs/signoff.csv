@@ -15,3 +15,19 @@ scioto_bmc,setup_slack_ns,0.02225
 scioto_bmc,synth_cells,39263
 scioto_bmc,timed_endpoints,27808
 scioto_bmc,wire_length_um,378432
+scioto_bmc_eco,bench_iteration_cycles,1313
+scioto_bmc_eco,bench_latency_cycles,6
+scioto_bmc_eco,bench_samples_per_cycle,8
+scioto_bmc_eco,cell_area_um2,7216.5
+scioto_bmc_eco,core_area_um2,25868.7
+scioto_bmc_eco,die_area_um2,26587.4
+scioto_bmc_eco,excepted_endpoints,260
+scioto_bmc_eco,exceptions,12
+scioto_bmc_eco,hold_slack_ns,0.01208
+scioto_bmc_eco,max_delays_ns,10.8888
+scioto_bmc_eco,period_ns,0.8888
+scioto_bmc_eco,power_mw,46.278
+scioto_bmc_eco,setup_slack_ns,0.022254
+scioto_bmc_eco,synth_cells,40012
+scioto_bmc_eco,timed_endpoints,27820
+scioto_bmc_eco,wire_length_um,395971
