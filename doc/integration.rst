@@ -17,6 +17,45 @@ interface specification, and the arithmetic, the calibration sequence and
 the resets in the Scioto-BMC specification. These notes cover what you need
 at the chip level.
 
+Release 1.1
+-----------
+
+Integrate release 1.1. It differs from release 1.0 only in the coefficient
+update, which no longer drifts on a broadband input below 1.125 GHz (see
+Calibration in use below). It was made as a functional ECO on release 1.0's
+routed layout, and the sign-off configuration of release 1.1 holds its
+ports, pin shapes and order, outline and clock trees to release 1.0's, so the
+abstract, the port list, the register map and the reset values are
+unchanged. Its timing views, parasitics, netlist and GDS are its own: build
+them with ``make handoff-eco``, which writes the files listed below into
+``build/flow_eco/handoff`` and reads them back.
+
+The sections below give release 1.0's figures from run 09. Release 1.1's
+figures from run 13, its clean sign-off, differ as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, run 13
+     - Release 1.0, run 09
+   * - Setup at SS, hold at FF (functional)
+     - +22.3 ps, +12.1 ps
+     - +22.3 ps, +12.1 ps
+   * - Shift: setup at SS, hold at FF
+     - +4.64 ns, +12.1 ps
+     - +4.64 ns, +12.1 ps
+   * - Power on the workload (TT), static IR drop
+     - 46.28 mW; 1.18% on VDD, 1.10% on VSS
+     - 46.26 mW; 1.17% on VDD, 1.09% on VSS
+   * - Scan chains
+     - chains 0 to 3, 5 and 6 of 817 flops, inverting; chains 4 and 7 of
+       818, not inverting
+     - chains 0 to 6 of 817 flops, inverting; chain 7 of 816, not inverting
+   * - Router's coupling estimate, setup at SS and hold at FF
+     - -139.3 ps and +7.9 ps
+     - -10.6 ps and +7.6 ps
+
 Hand-off views
 --------------
 
@@ -326,9 +365,10 @@ broadband input below 1.125 GHz: the images fell by 8 dB in 20 iterations and
 were back at their start by iteration 300, so the host had to freeze the loop
 by hand. Release 1.1 holds every input below 1.125 GHz for at least 1,000
 iterations in the model, and you no longer need to watch the images there.
-Release 1.1 is not yet signed off, and the hand-off views are release 1.0's.
-With release 1.0, freeze the loop on a broadband input once the images stop
-falling, because they drift back within 300 iterations.
+Release 1.1 is signed off (run 13), and ``make handoff-eco`` writes its
+views. If you still integrate release 1.0, freeze the loop on a broadband
+input once the images stop falling, because they drift back within 300
+iterations.
 
 The bit-exact model shows this on the mismatch of the workload case. Images
 are the total power in the image bins over the signal power, and each "after"
@@ -543,7 +583,18 @@ command's help texts are the sources.
   -39.1 ps on a few ``clk_core`` endpoints, the coefficient readback into
   the register handshake the worst) and +7.6 ps of hold at FF. Treat those
   paths as the ones at risk
-  if your chip-level analysis includes crosstalk.
+  if your chip-level analysis includes crosstalk. Release 1.1 is worse here:
+  its ECO routes the changed nets with plain timing and repairs only their
+  hold under the coupling model, and the estimate of its final stage is
+  -139.3 ps of setup at SS and +7.9 ps of hold at FF (``make
+  crosstalk-final FLOW=build/flow_eco``, run 13). Of the 510
+  ends that miss setup in it (24 in release 1.0), 410 are the update's
+  changed registers (``next_coef``, ``quotient`` and ``limit``), whose new
+  leak reads each coefficient a second time from the bank; the rest are
+  release paths beside the new wires. These update paths run once an
+  iteration in the UPDATE phase and the correction path does not depend on
+  them within a cycle, but a late bit there writes a wrong coefficient.
+  Include the block in your chip-level crosstalk analysis if you have one.
 - Clock-domain crossings are judged by structure only. Gray coding, pulse
   width, data stability, reconvergence, reset-domain crossings, scan paths
   and the inside of macros are not judged, and the shift mode was not

@@ -781,8 +781,12 @@ Known risks
 -----------
 
 The requirements name four risks of this design. Each is answered below with
-the figure from the routed database of run 09, the clean sign-off of release
-1.0 (``make risks`` and ``make reports STAGE=final``).
+the figure from the routed database of release 1.0 (``make risks`` and
+``make reports STAGE=final``), of run 09 and, for the channels' most used
+edges, of run 13, which rebuilt the same layout. Release 1.1's ECO changes
+only the coefficient update, so the first three figures stand for it too
+(run 13: worst ``adc_*`` setup +22.3 ps, stage spread 114.2 ps, at most
+15 loads on a sample or regressor register).
 
 .. list-table::
    :header-rows: 1
@@ -818,5 +822,9 @@ the figure from the routed database of run 09, the clean sign-off of release
      - Each pair of history SRAMs faces a 17 um channel for its capture, read
        and accumulator registers, with soft blockages at the channel mouths.
      - channels of 17 x 84 um at 44% and 28% cell area, no congested gcell
-       edge after global routing in either; the tightest global-route area
-       lies south of the SRAM row, at (80.9, 25.1) to (83.2, 27.4) um
+       edge after global routing in either, but each has global-route edges
+       at 100% of their free M3 tracks (318 and 193 full edges); the
+       tightest global-route area lies south of the SRAM row, at (80.9, 25.1)
+       to (83.2, 27.4) um. Release 1.1, run 13: 44% and 29% cell area, no
+       congested edge, most used edges at 100% of free M3 tracks (315 and
+       253 full edges)

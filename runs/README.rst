@@ -133,6 +133,15 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 
      - 0
      - 26,587
+   * - ``r13_release_1_1``, clean checkout of ``29f839e``, both releases
+     - routed, both whole sign-offs SIGNOFF PASS, own scripts pass,
+       ``--release`` run of 1.1, hand-off views of 1.1
+     - +22.3 (1.0), +22.3 (1.1)
+     - 0
+     - +12.1 (1.0), +12.1 (1.1)
+     - 0
+     - 0
+     - 26,587
 
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
 ``scioto_bmc`` and those of release 1.1's ECO layout of run 12 under
