@@ -21,6 +21,7 @@ include tools/tools.mk
 include tools/backend.mk
 include tools/own_checks.mk
 include tools/eco.mk
+include tools/crosstalk.mk
 
 synth: $(FLOW)/synth/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).def
