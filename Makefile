@@ -22,6 +22,7 @@ include tools/backend.mk
 include tools/own_checks.mk
 include tools/eco.mk
 include tools/crosstalk.mk
+include tools/update_test.mk
 
 synth: $(FLOW)/synth/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).def

@@ -6,8 +6,10 @@ and a second reading of the plan added cases 11 to 14. The change to
 ``TERMS = 4``, made after the first full-size synthesis, was reviewed in the
 same way and added cases 15 to 22. Release 1.1's change to the coefficient
 update was reviewed against the requirements, the specification and the
-patch by a reviewer who had no part in it, and added cases 23 and 24. Each
-row gives the
+patch by a reviewer who had no part in it, and added cases 23 and 24.
+Release 1.2's timing change to the update (``eco/timing.patch``) and release
+1.1's first-phase retiming were reviewed in the same way, by another reviewer
+who had no part in either, and added cases 25 and 26. Each row gives the
 failing case as found, the fix that the specification now carries, and the
 test or run that covers it. Runs are named as in the testbench's test plan and
 the flow's run records.
@@ -211,6 +213,31 @@ the flow's run records.
      - The sentences name the inputs that are held and give the single
        tone's rise as measured.
      - ``make drift-study``, fix table
+   * - 25
+     - The comment on release 1.2's copy of STEP in the update said that STEP
+       changes only when a CONTROL write is accepted. A core reset also sets
+       STEP to 7, and a distributed reset of one cycle leaves the copy at the
+       old value (3, say) through CLEAR. The copy takes 7 only at the first
+       edge of the following LOAD, so the function is right, but the stated
+       argument was not.
+     - minor
+     - The comment names both events and says that each is followed by LOAD,
+       in which the update's clock runs for ten cycles before any update. No
+       RTL change.
+     - ``make update-sequences`` (81 one-cycle core resets in UPDATE and one
+       in each cycle of LOAD)
+   * - 26
+     - After a scan load, state that the function takes as settled can
+       disagree with the registers it derives from: release 1.2's STEP copy
+       with STEP, and in every release the bank's Booth digits and
+       correction sums with the coefficients. An update without a core reset
+       after scan then uses the stale copy. The integration notes did not say
+       that a core reset must follow scan.
+     - minor
+     - The integration notes require a core reset after scan before
+       functional use. The reset passes through CLEAR and LOAD, which reload
+       every such register.
+     - not simulated: functional use after scan lies outside every test
 
 The same review worked these cases through without finding a fault:
 accumulators at plus and minus (2^23 - 1), STEP 0 to 15, coefficients at
@@ -225,7 +252,38 @@ not part of this review.
 The reviewed patch formed ``p`` from ITERATION within the update's last
 stage. That path missed setup by about 100 ps in the first ECO layout, so the
 patch now loads ``p`` into three flip-flops in the first cycle of UPDATE,
-while ITERATION holds still, and the formula is unchanged. This retiming was
-not reviewed again. The review's 20,498 update sequences were run once more
-on the retimed update unit, outside the repository, with no mismatch, and
-the patched testbench and the equivalence proofs of release 1.1 cover it.
+while ITERATION holds still, and the formula is unchanged. The review of
+release 1.2 covered this retiming. ITERATION changes only at the edge that
+ends UPDATE and in a core reset, UPDATE is entered only at count 0, and the
+flip-flops are loaded before their first use at count 2, so the phase is
+right for every ITERATION, 65535 and its wrap to 0 included. Loading at count
+1 would be equivalent, and loading at count 2 or 7 fails the update sequence
+test.
+
+The review of release 1.2 worked these cases through without finding a
+fault:
+
+- Every intermediate signal against its width: the rounded quotient reaches
+  32,768 at 2^23 - 1 and STEP 0, the held difference spans -33,264 to 33,263
+  in 17 bits (16 bits fail), and the candidate stays within 66,048 in 20
+  bits. No value wraps, so the single addition of release 1.2 equals release
+  1.1's two subtractions, and the range check is unchanged.
+- The bank is read for the leak at counts 0 to 3 of UPDATE instead of 2 to
+  5. It is replaced only at the end of LOAD and of UPDATE, and cleared by a
+  core reset, which ends UPDATE at the same edge.
+- Every way that STEP can change while the update's clock is stopped: an
+  accepted CONTROL write, a core reset of any length, register writes during
+  UPDATE, freeze and profile loads. Each reaches UPDATE only through LOAD.
+- The bank write and the profile-load path into ``next_coef``, which neither
+  patch changes, and a core reset in each cycle of UPDATE and LOAD.
+
+``make update-sequences`` (``tests/update``) makes the review's sequences a
+test. It runs 24,576 update sequences, with 1,209 profile loads and 217 core
+resets, on the update units of releases 1.1 and 1.2 against the model and
+the specification's formula, and both pass. Besides that test, the review
+ran a lockstep simulation of the whole block, release 1.1 against release
+1.2, for 12 million cycles (7,205 updates, TERMS 4 and 3) with no difference,
+outside the repository. An equivalence check of release 1.1's RTL against a
+synthesized release 1.2 netlist gave no answer after 25 minutes, so the
+equality of the two releases rests on simulation and on the cases above, not
+on a proof.

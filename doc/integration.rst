@@ -531,7 +531,11 @@ The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched
 by location after placement and balanced to within one flop. In run 09 chains
 0 to 6 hold 817 flops each and chain 7 holds 816. ``scan_en`` is also the test
 enable of every clock gate, so every register shifts. The SRAM contents are
-not on the chains. Hold ``scan_en`` low in functional mode.
+not on the chains. Hold ``scan_en`` low in functional mode, and assert the
+core reset after any scan load before functional use. A scan load can leave
+registers that the update reads as settled, such as the bank's Booth digits
+and, from release 1.2, the update's copy of STEP, unlike the registers they
+derive from, and only the reset's pass through CLEAR and LOAD reloads them.
 
 .. FIGURES: shift
 
