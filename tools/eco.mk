@@ -5,6 +5,25 @@ ECO_DIR ?= build/eco
 ECO_RELEASE ?= build/flow
 ECO_PATCH ?= eco/rtl.patch
 ECO_REGISTERS ?= eco/registers.txt
+ECO_PREFIX ?= eco_
+ECO_SETTINGS ?= tools/eco_settings.tcl
+ECO_LABEL ?= release 1.0
+
+# Release 1.2, the timing ECO on release 1.1's final database, with its
+# settings passed to a make of its own
+TIMING_FLOW := build/flow_timing
+TIMING_ECO := ECO_FLOW=$(TIMING_FLOW) ECO_DIR=build/eco_timing ECO_RELEASE=$(ECO_FLOW) \
+  ECO_PATCH="eco/rtl.patch eco/timing.patch" ECO_REGISTERS=eco/timing_registers.txt \
+  SYNTH_SCRIPT=tools/synth_timing.tcl ECO_PREFIX=eco12_ ECO_LABEL="release 1.1" ECO_OPTIONS="ECO_CLOCK_LEAVES=1 ECO_STITCH=near \
+  ECO_RESTITCH=u_update.first_phase* ECO_COUPLED=1"
+
+.PHONY: eco-timing eco-timing-rtl eco-timing-synth
+eco-timing: eco
+	$(MAKE) --no-print-directory eco $(TIMING_ECO)
+eco-timing-rtl:
+	$(MAKE) --no-print-directory eco-rtl $(TIMING_ECO)
+eco-timing-synth:
+	$(MAKE) --no-print-directory eco-synth $(TIMING_ECO)
 
 .PHONY: eco-rtl eco-synth eco eco-registers-broken
 
@@ -14,14 +33,18 @@ eco-rtl: $(ECO_DIR)/rtl.log
 eco-synth: $(ECO_FLOW)/synth/$(DESIGN).v
 eco: $(ECO_FLOW)/final/$(DESIGN).gds
 
-# Patched copy of the RTL
+# Patched copy of the RTL, with each patch applied in turn
 $(ECO_DIR)/inputs.sha256: $(RTL) $(ECO_PATCH) FORCE
 	$(stamp)
 
 $(ECO_DIR)/rtl.log: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)/rtl
 	cp $(RTL) $(ECO_DIR)/rtl/
-	cd $(ECO_DIR) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH) 2>&1 | tee rtl.log.new
+	rm -f $(ECO_DIR)/rtl.log.new
+	for patch in $(ECO_PATCH); do \
+	  (cd $(ECO_DIR) && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch) 2>&1 \
+	    | tee -a $(ECO_DIR)/rtl.log.new || exit 1; \
+	done
 	mv $(ECO_DIR)/rtl.log.new $@
 
 # Synthesis of the patched RTL by the flow's own rule, which reruns only when
@@ -34,20 +57,29 @@ $(ECO_FLOW)/synth/$(DESIGN).v: $(ECO_DIR)/rtl.log FORCE
 # own rules on it.
 ECO_INPUTS := $(abspath $(ECO_RELEASE)/synth/$(DESIGN).v $(ECO_RELEASE)/final/$(DESIGN).odb \
   $(ECO_RELEASE)/floorplan/outline.txt)
-ECO_SCRIPTS := flow/eco.tcl flow/scan.tcl tools/eco_settings.tcl scripts/eco_cones.py $(BACKEND_SCRIPTS)
+ECO_SCRIPTS := flow/eco.tcl flow/scan.tcl $(ECO_SETTINGS) scripts/eco_cones.py $(BACKEND_SCRIPTS)
 
 # The ECO on a copy of the release's final database, in one router session.
+# The repair settings are named here and stamped with the other inputs, so
+# that a trial settings file never stands in unrecorded, and the commit of
+# the scripts is noted beside the summary.
 # The floorplan check reads the outline from the floorplan stage, which the
 # ECO keeps, so the release's record of it is copied. The session records
 # the scan chains itself.
 $(ECO_FLOW)/eco/inputs.sha256: $(ECO_FLOW)/synth/$(DESIGN).v $(ECO_INPUTS) $(ECO_REGISTERS) $(ECO_SCRIPTS) FORCE
-	$(stamp)
+	@mkdir -p $(@D)
+	@{ echo "TERMS $(TERMS)"; echo "options $(ECO_PREFIX) $(ECO_LABEL) $(ECO_OPTIONS)"; \
+	  sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 
 $(ECO_FLOW)/eco/summary.txt: $(ECO_FLOW)/eco/inputs.sha256
 	rm -f $@
 	mkdir -p $(ECO_FLOW)/floorplan
 	cp $(abspath $(ECO_RELEASE)/floorplan/outline.txt) $(ECO_FLOW)/floorplan/
+	{ git describe --always --dirty 2>/dev/null || echo "not a git checkout"; } > $(@D)/source.txt
 	FLOW_DIR=$(ECO_FLOW) ECO_RELEASE=$(abspath $(ECO_RELEASE)) ECO_REGISTERS=$(ECO_REGISTERS) \
+	  ECO_SETTINGS=$(ECO_SETTINGS) \
+	  ECO_PREFIX=$(ECO_PREFIX) ECO_LABEL="$(ECO_LABEL)" $(ECO_OPTIONS) \
 	  $(BACKEND_ROUTER) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	@test -f $@ || { echo "eco: FAIL, no summary; see $(@D)/eco.log"; exit 1; }
 

@@ -23,3 +23,16 @@ proc repair_eco_wires {platform} {
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
   set_signoff_aim -off
 }
+
+# Time as the sign-off command does, without the coupling of neighbouring
+# wires
+proc time_plain {} {
+  set_signoff_aim -off
+}
+
+# A timing ECO has room to spare (59% of the core), so let setup repair buy
+# time with area far beyond the default price, and close every end within
+# reach where some cannot meet
+proc set_timing_eco_prices {} {
+  set_opt_config -area_per_period 20 -close_reachable 1
+}

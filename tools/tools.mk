@@ -1,6 +1,7 @@
 # Team tools and the rules that run them
 
 SYNTHESIS := gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
 ROUTER := laypnr -threads 8 -no_splash -exit
 EQUIVALENCE := eqcheck
 
@@ -24,14 +25,14 @@ endef
 FORCE:
 
 # Synthesis, from a copy of the RTL that the equivalence check reads too
-$(FLOW)/synth/inputs.sha256: $(RTL) constraints/func.sdc tools/synth.tcl FORCE
+$(FLOW)/synth/inputs.sha256: $(RTL) constraints/func.sdc $(SYNTH_SCRIPT) FORCE
 	$(stamp)
 
 $(FLOW)/synth/$(DESIGN).v: $(FLOW)/synth/inputs.sha256
 	rm -rf $(@D)/rtl $(@D)/stages
 	mkdir -p $(@D)/rtl
 	cp $(RTL) $(@D)/rtl/
-	$(SYNTHESIS) --run-record $(@D)/synth.run.json tools/synth.tcl $(TERMS) $(@D) 2>&1 | tee $(@D)/synth.log
+	$(SYNTHESIS) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT) $(TERMS) $(@D) 2>&1 | tee $(@D)/synth.log
 
 # Layout stages
 $(FLOW)/floorplan/inputs.sha256: $(FLOW)/synth/$(DESIGN).v $(FLOW_SCRIPTS) flow/floorplan.tcl FORCE
