@@ -127,6 +127,14 @@ eco-cases-check:
 eco-function: eco-sources
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function
 
+# Release 1.2's RTL, with both patches, and release 1.1's testbench unchanged
+.PHONY: eco-timing-sources eco-timing-function
+eco-timing-sources: eco-timing-rtl eco-tb
+
+eco-timing-function: eco-timing-sources
+	signoff run signoff/$(DESIGN)_timing.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-timing-function
+
 # Everything that continuous integration runs
 ci:
 	scripts/run_ci.sh
@@ -146,6 +154,7 @@ signoff: gds
 	$(MAKE) check-floorplan STAGE=final || status=1; \
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist XCHECK_NETLIST=$(FLOW)/final/$(DESIGN).v || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-timing || status=1; \
 	exit $$status
 
 # Whole sign-off of release 1.1, the ECO layout, and the same project
@@ -162,7 +171,8 @@ signoff-eco: eco
 	  LOCKUP_DIR=$(ECO_CHECKS)/lockup_links || status=1; \
 	mkdir -p $(ECO_CHECKS); \
 	python3 scripts/power_breakdown.py $(ECO_SIGNOFF) | tee $(ECO_CHECKS)/power_breakdown.rpt || status=1; \
-	$(MAKE) risks LOCKUP_DEF=$(ECO_FINAL).def LOCKUP_SPEF=$(ECO_SIGNOFF)/parasitics RISKS_DIR=$(ECO_CHECKS)/risks || status=1; \
+	$(MAKE) risks LOCKUP_DEF=$(ECO_FINAL).def LOCKUP_SPEF=$(ECO_SIGNOFF)/parasitics RISKS_DIR=$(ECO_CHECKS)/risks \
+	  RISK_CONGESTION=build/flow_eco/eco/congestion.rpt RISK_ROUTE_LOG=build/flow_eco/eco/eco.log || status=1; \
 	$(MAKE) reports STAGE=final FLOW=build/flow_eco || status=1; \
 	$(MAKE) check-floorplan STAGE=final FLOW=build/flow_eco || status=1; \
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist FLOW=build/flow_eco CHECKS=$(ECO_CHECKS) \
@@ -170,6 +180,48 @@ signoff-eco: eco
 	$(MAKE) crosstalk-final || status=1; \
 	$(MAKE) crosstalk-final FLOW=build/flow_eco || status=1; \
 	exit $$status
+
+# Whole sign-off of release 1.2, the timing ECO on release 1.1's layout, the
+# same project scripts on it, and the coupling estimate by class, which fails
+# the target when any end misses. The estimates of releases 1.0 and 1.1 are
+# reported beside it, and fail the target only when they cannot be made.
+TIMING_SIGNOFF := build/signoff-timing
+TIMING_CHECKS := build/checks/timing
+TIMING_FINAL := $(TIMING_FLOW)/final/$(DESIGN)
+XTALK_REPORT_ONLY = { $(MAKE) crosstalk-classes FLOW=$(1) > $(1)/final/crosstalk_classes.log 2>&1 \
+  || grep -q "^crosstalk-classes: FAIL, [0-9]* ends miss" $(1)/final/crosstalk_classes.log; } \
+  && grep "^crosstalk-classes" $(1)/final/crosstalk_classes.log
+
+.PHONY: signoff-timing signoff-timing-full signoff-timing-record handoff-timing
+signoff-timing: eco-timing
+	status=0; \
+	$(MAKE) signoff-timing-full || status=1; \
+	$(MAKE) lockup-links LOCKUP_DEF=$(TIMING_FINAL).def LOCKUP_SPEF=$(TIMING_SIGNOFF)/parasitics \
+	  LOCKUP_DIR=$(TIMING_CHECKS)/lockup_links || status=1; \
+	mkdir -p $(TIMING_CHECKS); \
+	python3 scripts/power_breakdown.py $(TIMING_SIGNOFF) | tee $(TIMING_CHECKS)/power_breakdown.rpt || status=1; \
+	$(MAKE) risks LOCKUP_DEF=$(TIMING_FINAL).def LOCKUP_SPEF=$(TIMING_SIGNOFF)/parasitics \
+	  RISKS_DIR=$(TIMING_CHECKS)/risks RISK_CONGESTION=$(TIMING_FLOW)/eco/congestion.rpt \
+	  RISK_ROUTE_LOG=$(TIMING_FLOW)/eco/eco.log || status=1; \
+	$(MAKE) reports STAGE=final FLOW=$(TIMING_FLOW) $(TIMING_ECO) || status=1; \
+	$(MAKE) check-floorplan STAGE=final FLOW=$(TIMING_FLOW) $(TIMING_ECO) || status=1; \
+	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist FLOW=$(TIMING_FLOW) $(TIMING_ECO) CHECKS=$(TIMING_CHECKS) \
+	  SCAN_NETLIST=$(TIMING_FINAL).v XCHECK_RTL=build/eco_timing/rtl XCHECK_NETLIST=$(TIMING_FINAL).v || status=1; \
+	$(call XTALK_REPORT_ONLY,build/flow) || status=1; \
+	$(call XTALK_REPORT_ONLY,build/flow_eco) || status=1; \
+	$(MAKE) crosstalk-classes FLOW=$(TIMING_FLOW) || status=1; \
+	exit $$status
+
+signoff-timing-full: eco-timing eco-timing-sources
+	$(PINNED) signoff run signoff/$(DESIGN)_timing.toml --out $(TIMING_SIGNOFF)
+
+signoff-timing-record: eco-timing eco-timing-sources
+	signoff run signoff/$(DESIGN)_timing.toml --record --out $(TIMING_SIGNOFF)
+
+# Hand-off views of release 1.2, from the timing ECO's final database
+handoff-timing: eco-timing
+	$(MAKE) handoff check-handoff FLOW=$(TIMING_FLOW) $(TIMING_ECO) CHECKS=$(TIMING_CHECKS) \
+	  -o $(TIMING_FLOW)/final/$(DESIGN).gds -o $(TIMING_FLOW)/final/$(DESIGN).def
 
 # Hand-off views of release 1.1, from the ECO's final database, read back
 # like release 1.0's. The final stage is made by the ECO, never by the flow's
@@ -215,6 +267,8 @@ power-breakdown:
 # edge in the SRAM channels. Each corner routes the final placement globally
 # again, on four pinned CPUs.
 RISKS_DIR ?= build/checks/risks
+RISK_CONGESTION ?= $(FLOW)/route/congestion.rpt
+RISK_ROUTE_LOG ?= $(FLOW)/route/route.log
 RISKS_CPUS ?= 0-3
 RISKS_OPENROAD := QT_QPA_PLATFORM=offscreen taskset -c $(RISKS_CPUS) openroad -no_init -no_splash -threads 4 -exit
 
@@ -223,7 +277,7 @@ risks:
 	for corner in SS FF; do \
 	  echo "risks: $$corner corner on $(LOCKUP_DEF)"; \
 	  RISK_CORNER=$$corner RISK_DEF=$(LOCKUP_DEF) RISK_SPEF=$(LOCKUP_SPEF)/$$corner.spef \
-	    RISK_CONGESTION=$(FLOW)/route/congestion.rpt RISK_ROUTE_LOG=$(FLOW)/route/route.log \
+	    RISK_CONGESTION=$(RISK_CONGESTION) RISK_ROUTE_LOG=$(RISK_ROUTE_LOG) \
 	    $(RISKS_OPENROAD) scripts/report_risks.tcl > $(RISKS_DIR)/$$corner.log 2>&1 \
 	    || { grep "^report_risks: FAIL" $(RISKS_DIR)/$$corner.log || tail -5 $(RISKS_DIR)/$$corner.log; exit 1; }; \
 	  grep -q "^report_risks: done" $(RISKS_DIR)/$$corner.log || exit 1; \

@@ -530,6 +530,52 @@ alone, and it gave the remainder to phases 0 to ``rho - 1`` in every
 iteration, so ``p`` was always 0. Releases 1.0 and 1.1 differ in nothing
 else.
 
+Release 1.2 computes exactly the same update, and the bank takes it at the
+same edge. It only moves work between the update's stages, because the leak
+of release 1.1 read every coefficient a second time in the first stage and
+its longest paths missed the router's coupling estimate by up to 139 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1
+     - Release 1.2
+   * - 1 (UPDATE count ``t``)
+     - ``q[k]``, the rounded accumulator plus the leak
+     - ``q[k]`` without the leak, and beside it ``c[t][k]`` less its leak
+       and the sum of the term's eight leaks
+   * - 2
+     - ``S`` and the held ``q[k]``
+     - ``S`` as the sum of the eight quotients and the leak sum, and the held
+       difference ``c[t][k] - leak - q[k]``
+   * - 3 (count ``t + 2``)
+     - ``c'[k] = c[t][k] - (q[k] - f - bump)``, written to ``next_coef``
+       only if the whole term fits
+     - ``c'[k]`` = held difference ``+ f + bump``, one addition, written to
+       ``next_coef`` at once
+   * - count ``t + 3``
+     - nothing
+     - a term that does not fit gets its old values back from the bank
+
+No intermediate value wraps in either release (the held difference lies
+within -33,264 to 33,263 and needs 17 bits), so ``c'`` and the limit flags
+are bit-exact with release 1.1. The bank may be read for the leak two cycles
+earlier, and for a held term's old values one cycle later, than in release
+1.1, because it changes only at the edge that ends LOAD or UPDATE and in a
+core reset, never within UPDATE. The last term is put back at count 6, one
+edge before the bank takes ``next_coef``. A held term's candidates stand in
+``next_coef`` for that one cycle only, where nothing reads them. A core
+reset during UPDATE may leave them there, and the LOAD that always follows
+the reset writes every row of ``next_coef`` before the bank takes it. The update also
+holds its own copy of STEP, loaded on every edge of its gated clock. STEP
+changes only at an accepted CONTROL write or a core reset. Each is followed
+by LOAD, in which that clock runs for ten cycles before any update, and a
+CONTROL write is accepted only in CAPTURE, CORRELATE or IDLE, so the copy
+equals STEP in every update, whatever the host writes while freeze is set
+or an update runs. Profile loads and register writes during UPDATE touch
+neither the bank nor STEP.
+
 Freeze and profiles
 ~~~~~~~~~~~~~~~~~~~
 

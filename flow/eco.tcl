@@ -4,6 +4,8 @@ source flow/backend.tcl
 source flow/scan.tcl
 
 set release $::env(ECO_RELEASE)
+set label $::env(ECO_LABEL)
+set prefix $::env(ECO_PREFIX)
 set work $flow_dir/eco
 set started [clock seconds]
 file mkdir $work $flow_dir/final
@@ -12,11 +14,7 @@ read_db $release/final/$design.odb
 if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
-if {[info exists ::env(ECO_SETTINGS)]} {
-  source $::env(ECO_SETTINGS)
-} else {
-  source tools/eco_settings.tcl
-}
+source $::env(ECO_SETTINGS)
 set ::clock_tree_built 1
 read_constraints
 set_layers
@@ -69,7 +67,7 @@ proc release_moves {step} {
 # Time the release on its extracted wires
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
-report_slack "release 1.0"
+report_slack $label
 set before [worst_slacks]
 
 # Compare the netlists and hold the register list to them. The script fails
@@ -93,7 +91,7 @@ puts "eco: comparing the synthesized netlists"
 set status [catch {
   exec python3 scripts/eco_cones.py --old $release/synth/$design.v --new $flow_dir/synth/$design.v \
     --registers $::env(ECO_REGISTERS) --lef {*}$lefs --liberty {*}$libraries \
-    --work $work --out $cones 2>@1
+    --prefix $prefix --work $work --out $cones 2>@1
 } output]
 puts $output
 if {$status} {
@@ -163,7 +161,7 @@ foreach entry $eco_new_registers {
     [$inst findITerm $pin] connect $net
     touch $net
   }
-  set output [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9]+} $owner _]_qn"]
+  set output [odb::dbNet_create $block "$prefix[regsub -all {[^A-Za-z0-9]+} $owner _]_qn"]
   [$inst findITerm QN] connect $output
   $inst setLocation {*}[$neighbour getLocation]
   dict set registers $owner $inst
@@ -277,7 +275,7 @@ foreach leaf $eco_leaves {
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "eco_open_[llength [dict keys $nets]]"]
+    set net [odb::dbNet_create $block "${prefix}open_[llength [dict keys $nets]]"]
     $iterm connect $net
   }
   dict set nets $key $net
@@ -591,59 +589,312 @@ proc note_new_cells {} {
 lock_others
 global_placement -incremental -timing_driven
 release_moves "global placement"
-detailed_placement
-unlock_others
-check_placement
-release_moves "legalization"
-puts "eco: new cells placed, [elapsed] s"
 
-# Put each new register, where it is placed, on a shortest chain, just
-# ahead of the nearest flop of its clock, so that any lockup latch before
-# that flop serves it too. Stitched earlier, the register would be drawn
-# away from its logic towards a chain in another part of the die.
-set chains [trace_chains]
-foreach inst $new_registers {
-  set shortest [tcl::mathfunc::min {*}[lmap {chain flops} $chains {llength $flops}]]
-  set root [clock_root [$inst findITerm CLK]]
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance Inf
-  dict for {chain flops} $chains {
-    if {[llength $flops] != $shortest} {
+if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
+  # Move each new register to the clock leaf of the nearest register of the
+  # release behind the same clock gate. Left on the leaf of the register that
+  # named it, 101 new registers loaded one leaf, clocked it late and broke hold
+  # into them by up to 133 ps.
+  proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+        return [expr {$driver eq "" ? "" : [$driver getName]}]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+  set leaf_flops {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_ids [$inst getId]] || ![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    foreach flop $flops {
-      if {[clock_root [$flop findITerm CLK]] ne $root} {
+    set clock [$inst findITerm CLK]
+    dict lappend leaf_flops [clock_gate_of $clock] $inst
+  }
+  set leaf_load {}
+  foreach inst $new_registers {
+    set gate [clock_gate_of [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance Inf
+    foreach flop [dict get $leaf_flops $gate] {
+      set net [[$flop findITerm CLK] getNet]
+      if {[dict exists $leaf_load [$net getId]] && [dict get $leaf_load [$net getId]] >= 8} {
         continue
       }
       lassign [$flop getLocation] flop_x flop_y
       set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
       if {$distance < $best_distance} {
-        set best $flop
-        set best_chain $chain
+        set best $net
         set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      error "eco: no clock leaf behind $gate has room for [$inst getName]"
+    }
+    set clock [$inst findITerm CLK]
+    touch [$clock getNet]
+    $clock disconnect
+    $best setDoNotTouch 0
+    $clock connect $best
+    touch $best
+    dict incr leaf_load [$best getId]
   }
-  if {$best eq ""} {
-    error "eco: no chain of $shortest flops has a flop on $root for [$inst getName]"
+  puts "eco: [llength $new_registers] new registers on [dict size $leaf_load] clock leaves"
+}
+detailed_placement
+unlock_others
+check_placement
+release_moves "legalization"
+puts "eco: new cells placed, [elapsed] s"
+write_db $work/placed.odb
+
+# Stitch the new registers: nearby, or on the shortest chains as release 1.1
+# was built
+set stitch_mode [expr {[info exists ::env(ECO_STITCH)] ? $::env(ECO_STITCH) : "shortest"}]
+if {$stitch_mode eq "near"} {
+  # Take the listed registers of the release off their chains, so that they
+  # go back on beside their logic with the new ones
+  set restitch {}
+  if {[info exists ::env(ECO_RESTITCH)]} {
+    foreach pattern $::env(ECO_RESTITCH) {
+      dict for {name inst} $registers {
+        if {[string match $pattern $name] && [lsearch -exact $new_registers $inst] < 0} {
+          lappend restitch $inst
+        }
+      }
+    }
   }
-  set input [$best findITerm SI]
-  set net [$input getNet]
-  $best setDoNotTouch 0
-  $net setDoNotTouch 0
-  $input disconnect
-  [$inst findITerm SI] connect $net
-  $input connect [[$inst findITerm QN] getNet]
-  $best setDoNotTouch 1
-  touch $net
-  set flops [dict get $chains $best_chain]
-  dict set chains $best_chain [linsert $flops [lsearch -exact $flops $best] $inst]
-  puts [format "eco: %s on chain %d ahead of %s, %.1f um away" [$inst getName] $best_chain [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  foreach inst $restitch {
+    set input [$inst findITerm SI]
+    set chain_net [$input getNet]
+    set sinks [scan_sinks [[$inst findITerm QN] getNet]]
+    if {[llength $sinks] != 1} {
+      error "eco: [$inst getName] has [llength $sinks] scan loads"
+    }
+    set sink [lindex $sinks 0]
+    if {$sink eq "out"} {
+      error "eco: [$inst getName] ends a chain, and stays on it"
+    }
+    set old [$sink getNet]
+    $inst setDoNotTouch 0
+    [[$inst findITerm QN] getNet] setDoNotTouch 0
+    [$sink getInst] setDoNotTouch 0
+    $old setDoNotTouch 0
+    $chain_net setDoNotTouch 0
+    $sink disconnect
+    $sink connect $chain_net
+    [$sink getInst] setDoNotTouch 1
+    $input disconnect
+    touch $chain_net
+    touch $old
+    # Remove the buffers left driving nothing on the old link
+    while {[loads $old] == 0} {
+      set driver ""
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set next [[$driver findITerm A] getNet]
+      $driver setDoNotTouch 0
+      $next setDoNotTouch 0
+      odb::dbInst_destroy $driver
+      dict unset touched [$old getId]
+      odb::dbNet_destroy $old
+      set old $next
+    }
+    puts "eco: [$inst getName] taken off its chain"
+  }
+
+  # Put each new or listed register on a chain, just ahead of a nearby flop of
+  # its clock, so that any lockup latch before that flop serves it too. The
+  # closest pairs go first, and no chain grows past an even share of the scan
+  # flops. Stitched before placement, a register would be drawn away from its
+  # logic towards a chain in another part of the die.
+  set chains [trace_chains]
+  set stitched [concat $new_registers $restitch]
+  set total [expr {[tcl::mathop::+ {*}[lmap {chain flops} $chains {llength $flops}]] + [llength $stitched]}]
+  set capacity [expr {($total + [dict size $chains] - 1) / [dict size $chains]}]
+  set lengths {}
+  set chain_of {}
+  dict for {chain flops} $chains {
+    dict set lengths $chain [llength $flops]
+    foreach flop $flops {
+      dict set chain_of [$flop getId] $chain
+    }
+  }
+  set flop_roots {}
+  dict for {chain flops} $chains {
+    foreach flop $flops {
+      dict lappend flop_roots [clock_root [$flop findITerm CLK]] $flop
+    }
+  }
+  set pairs {}
+  foreach inst $stitched {
+    set root [clock_root [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    set near {}
+    foreach flop [expr {[dict exists $flop_roots $root] ? [dict get $flop_roots $root] : {}}] {
+      lassign [$flop getLocation] flop_x flop_y
+      lappend near [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] [$flop getId]]
+    }
+    if {![llength $near]} {
+      error "eco: no chained flop is on $root for [$inst getName]"
+    }
+    foreach item $near {
+      lappend pairs [list {*}$item [$inst getId]]
+    }
+  }
+  set placed_on {}
+  foreach pair [lsort -integer -index 0 [lsort -integer -index 2 $pairs]] {
+    lassign $pair distance flop_id inst_id
+    set chain [dict get $chain_of $flop_id]
+    if {[dict exists $placed_on $inst_id] || [dict get $lengths $chain] >= $capacity} {
+      continue
+    }
+    set inst [odb::dbInst_getInst $block $inst_id]
+    set flop [odb::dbInst_getInst $block $flop_id]
+    set input [$flop findITerm SI]
+    set net [$input getNet]
+    $flop setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input disconnect
+    [$inst findITerm SI] connect $net
+    $input connect [[$inst findITerm QN] getNet]
+    $flop setDoNotTouch 1
+    touch $net
+    touch [[$inst findITerm QN] getNet]
+    dict set placed_on $inst_id $chain
+    dict incr lengths $chain
+    dict set chain_of $inst_id $chain
+    puts [format "eco: %s on chain %d ahead of %s, %.1f um away" [$inst getName] $chain [$flop getName] \
+      [expr {$distance / double($dbu)}]]
+  }
+  foreach inst $stitched {
+    if {![dict exists $placed_on [$inst getId]]} {
+      error "eco: no chain has room near [$inst getName]"
+    }
+  }
+  foreach inst $restitch {
+    $inst setDoNotTouch 1
+  }
+  puts "eco: [llength $stitched] registers stitched, chains of [join [dict values $lengths] {, }] flops"
+} else {
+  # Put each new register, where it is placed, on a shortest chain, just
+  # ahead of the nearest flop of its clock, so that any lockup latch before
+  # that flop serves it too. Stitched earlier, the register would be drawn
+  # away from its logic towards a chain in another part of the die.
+  set chains [trace_chains]
+  foreach inst $new_registers {
+    set shortest [tcl::mathfunc::min {*}[lmap {chain flops} $chains {llength $flops}]]
+    set root [clock_root [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance Inf
+    dict for {chain flops} $chains {
+      if {[llength $flops] != $shortest} {
+        continue
+      }
+      foreach flop $flops {
+        if {[clock_root [$flop findITerm CLK]] ne $root} {
+          continue
+        }
+        lassign [$flop getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $flop
+          set best_chain $chain
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no chain of $shortest flops has a flop on $root for [$inst getName]"
+    }
+    set input [$best findITerm SI]
+    set net [$input getNet]
+    $best setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input disconnect
+    [$inst findITerm SI] connect $net
+    $input connect [[$inst findITerm QN] getNet]
+    $best setDoNotTouch 1
+    touch $net
+    set flops [dict get $chains $best_chain]
+    dict set chains $best_chain [linsert $flops [lsearch -exact $flops $best] $inst]
+    puts [format "eco: %s on chain %d ahead of %s, %.1f um away" [$inst getName] $best_chain [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
 }
 
-# Repair on the placement, before any wire of the change is routed
+# Repair on the placement, before any wire of the change is routed. With
+# ECO_COUPLED set, every repair times the coupling of neighbouring wires as
+# the routing stage does.
+set coupled [expr {[info exists ::env(ECO_COUPLED)] && $::env(ECO_COUPLED)}]
+proc timing_view {} {
+  if {$::coupled} {
+    time_with_coupling
+  }
+}
+
+# With the coupling in view, the cells and nets of the release that lie on
+# a path missing setup or hold may be resized, buffered and moved too
+set opened {}
+proc open_failing_paths {} {
+  set count 0
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [dict exists $::new_ids [$inst getId]] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(SDFH|DFF|ICG|DLL|DHL|TAPCELL)} $master]} {
+          $inst setDoNotTouch 0
+          dict set ::new_ids [$inst getId] 1
+          dict set ::opened [$inst getName] 1
+          incr count
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            $net setDoNotTouch 0
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $count cells of the release opened on paths that miss, [dict size $::opened] in all"
+}
+
+# List the worst ends of each side
+proc report_worst_ends {} {
+  foreach side {max min} {
+    report_checks -path_delay $side -group_path_count 12 -endpoint_path_count 1 -format end -slack_max 0
+  }
+}
+if {$coupled} {
+  set_timing_eco_prices
+}
+timing_view
 estimate_parasitics -placement
 report_slack "after the edit, placed"
 lock_others
@@ -687,8 +938,12 @@ proc net_states {} {
   return $states
 }
 
-# Repair setup on the global routes
+# Repair setup on the global routes, on the paths of the release that miss
+# as well when the coupling is in view
 global_route -start_incremental
+if {$coupled} {
+  open_failing_paths
+}
 lock_others
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
@@ -702,6 +957,7 @@ check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack "after repair on global routes"
+report_worst_ends
 
 # Route in detail on M2 to M7. Where the change is dense the router can
 # stop with violations left, and a second run from its result clears them.
@@ -731,23 +987,30 @@ foreach net [$block getNets] {
   }
 }
 set violations [route_in_detail "of the change"]
+write_db $work/routed.odb
 
 # Repair slew, setup and hold on the extracted wires, and route what
 # changed. A round that leaves setup missed is followed by another, up to
-# three, while each gains. Hold is repaired with the coupling of
-# neighbouring wires, as the routing stage does: without it, the router's
-# coupling estimate found new scan and reset links that meet hold by 52 ps
-# on plain wires and miss it by up to 9.8 ps at FF, since the early edges of
-# long wires come sooner beside switching neighbours.
+# three (six with the coupling in view), while each gains. Hold is repaired
+# with the coupling of neighbouring wires, as the routing stage does:
+# without it, the router's coupling estimate found new scan and reset links
+# that meet hold by 52 ps on plain wires and miss it by up to 9.8 ps at FF,
+# since the early edges of long wires come sooner beside switching
+# neighbours.
 set previous -Inf
-for {set round 1} {$round <= 3} {incr round} {
+set rounds [expr {$coupled ? 6 : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
   extract_parasitics -for_timing
   report_slack "after detailed routing, round $round"
+  report_worst_ends
   set setup [lindex [worst_slacks] 2]
   if {$round > 1 && ($setup >= 0 || $setup <= $previous + 1)} {
     break
   }
   set previous $setup
+  if {$coupled} {
+    open_failing_paths
+  }
   set states [net_states]
   global_route -start_incremental
   lock_others
@@ -756,6 +1019,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup
   repair_eco_hold
+  timing_view
   release_moves "repair"
   note_new_cells
   detailed_placement
@@ -782,11 +1046,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 # Close the last setup misses on extracted wires as the routing stage does,
 # in rounds that route, extract and undo a round that loses. Only the new
-# cells and the changed nets may change, and the rest stays locked.
+# cells and the changed nets may change, and the rest stays locked. With the
+# coupling in view this stage is left out: on release 1.2 its rounds lost 10
+# to 80 ps against the last repair round and were undone.
 set setup [lindex [worst_slacks] 2]
-if {$setup < 0} {
+if {$setup < 0 && !$coupled} {
   set states [net_states]
   lock_others
+  timing_view
   repair_eco_wires $platform
   note_new_cells
   unlock_others
@@ -864,6 +1131,13 @@ report_clock_skew
 report_slack "after the ECO"
 report_design_area
 set after [worst_slacks]
+if {$coupled} {
+  time_with_coupling
+  extract_parasitics -for_timing
+  report_slack "after the ECO, with coupling"
+  set after_coupled [worst_slacks]
+  time_plain
+}
 
 # Compare the cells with the release's. No cell of the release may have
 # moved or changed its master.
@@ -904,9 +1178,24 @@ foreach {file label names cells} [list cells_added.txt added $added_names $final
   puts "eco: [llength $names] cells $label: [by_master $names $cells]"
 }
 puts "eco: lists in $work/cells_added.txt and $work/cells_removed.txt"
-if {[llength $changed_names]} {
-  error "eco: [llength $changed_names] cells of the release moved or changed master, such as [lindex $changed_names 0]"
+set outside [lmap name $changed_names {
+  if {[dict exists $opened $name]} continue
+  set name
+}]
+if {[llength $outside]} {
+  error "eco: [llength $outside] cells of the release off the paths that miss moved or changed master, such as [lindex $outside 0]"
 }
+set record [open $work/cells_changed.txt w]
+puts $record "# Generated by flow/eco.tcl: cells of the release on paths that missed, which the ECO moved or resized"
+foreach name [lsort $changed_names] {
+  puts $record "$name [lindex [dict get $release_cells $name] 0] [lindex [dict get $final_cells $name] 0]"
+}
+close $record
+
+# Route the final layout globally once more, on the routing stage's layers
+# and adjustment, so that the risk report reads the change's own congestion
+# figures and not those of the release's routing stage
+global_route -congestion_report_file $work/congestion.rpt -verbose
 
 # Summary
 set summary [open $work/summary.new w]
@@ -925,6 +1214,11 @@ foreach {corner side value} $after {corner_before side_before value_before} $bef
   }
 }
 puts $summary "timing: [expr {[llength $missed] ? "MISSED, [join $missed {, }]" : "met at both corners"}]"
+if {$coupled} {
+  foreach {corner side value} $after_coupled {
+    puts $summary [format "%s %s worst slack with coupling: %.1f ps" $corner $side $value]
+  }
+}
 puts $summary "run time: [elapsed] s"
 close $summary
 set record [open $work/summary.new]

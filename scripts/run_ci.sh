@@ -45,8 +45,8 @@ step model make model
 step cases make cases-check
 step eco-cases make eco-cases-check
 
-# Sign-off function checks of release 1.0 and of the release 1.1 patch,
-# beside the layout flow
+# Sign-off function checks of release 1.0 and of the release 1.1 and 1.2
+# patches, beside the layout flow
 echo "ci: function started at $(date +%H:%M:%S)"
 make function > build/ci/function.log 2>&1 &
 function_pid=$!
@@ -54,11 +54,17 @@ step eco-sources make eco-sources
 echo "ci: eco-function started at $(date +%H:%M:%S)"
 make eco-function > build/ci/eco-function.log 2>&1 &
 eco_function_pid=$!
+step eco-timing-sources make eco-timing-sources
+echo "ci: eco-timing-function started at $(date +%H:%M:%S)"
+make eco-timing-function > build/ci/eco-timing-function.log 2>&1 &
+eco_timing_function_pid=$!
+step update-sequences make update-sequences
 step flow make flow-ci
 step early make early
 
 collect function $function_pid
 collect eco-function $eco_function_pid
+collect eco-timing-function $eco_timing_function_pid
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
