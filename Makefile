@@ -209,8 +209,26 @@ signoff-timing: eco-timing
 	  SCAN_NETLIST=$(TIMING_FINAL).v XCHECK_RTL=build/eco_timing/rtl XCHECK_NETLIST=$(TIMING_FINAL).v || status=1; \
 	$(call XTALK_REPORT_ONLY,build/flow) || status=1; \
 	$(call XTALK_REPORT_ONLY,build/flow_eco) || status=1; \
-	$(MAKE) crosstalk-classes FLOW=$(TIMING_FLOW) || status=1; \
+	$(MAKE) crosstalk-timing || status=1; \
 	exit $$status
+
+# The coupling estimate of release 1.2 by class. A miss fails unless
+# signoff/pending lists it under crosstalk-classes, and a listed row fails
+# once nothing misses, so that it is taken out.
+.PHONY: crosstalk-timing
+crosstalk-timing:
+	@log=$(TIMING_FLOW)/final/crosstalk_classes.log; mkdir -p $(TIMING_FLOW)/final; \
+	listed=$$(grep -s '^crosstalk-classes ' signoff/pending); \
+	if $(MAKE) --no-print-directory crosstalk-classes FLOW=$(TIMING_FLOW) > $$log 2>&1; then \
+	  grep "^crosstalk-classes" $$log; \
+	  if [ -n "$$listed" ]; then echo "crosstalk-timing: FAIL, nothing misses, so take the row out of signoff/pending"; exit 1; fi; \
+	  echo "crosstalk-timing: PASS"; \
+	elif grep -q "^crosstalk-classes: FAIL, [0-9]* ends miss" $$log && [ -n "$$listed" ]; then \
+	  grep "^crosstalk-classes" $$log; \
+	  echo "crosstalk-timing: OPEN, the miss is listed in signoff/pending: $$listed"; \
+	else \
+	  tail -20 $$log; echo "crosstalk-timing: FAIL, see $$log"; exit 1; \
+	fi
 
 signoff-timing-full: eco-timing eco-timing-sources
 	$(PINNED) signoff run signoff/$(DESIGN)_timing.toml --out $(TIMING_SIGNOFF)

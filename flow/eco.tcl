@@ -1116,6 +1116,11 @@ dict for {chain flops} $chains {
 }
 close $record
 
+# Write the layout with the plain timing aim, which the database keeps
+if {$coupled} {
+  time_plain
+}
+
 # Write the layout, and the netlist without the fillers
 set folder $flow_dir/final
 write_db $folder/$design.odb

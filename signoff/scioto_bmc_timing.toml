@@ -162,30 +162,34 @@ min = 127.15
 max = 127.19
 
 # The ECO keeps release 1.1's ports, pin shapes and order, outline and clock
-# trees. The new registers of the update are new sinks of its clock's tree.
+# trees. The update's new registers are new sinks of its clock's tree.
 [frozen]
 start = "$release/final/scioto_bmc.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_update.coef_less_leak*", "u_update.leak_sum*", "u_update.step_held*"]
-reason = "release 1.2 changes only the pipelining of the coefficient update, adds 101 registers to it and repairs the paths that miss under the coupling of neighbouring wires, as a timing ECO on release 1.1's routed layout"
+except = ["u_update.coef_less_leak*", "u_update.leak_sum*", "u_update.step_held*", "u_update.restore*", "u_update.term_restore*"]
+reason = "release 1.2 changes only the pipelining of the coefficient update, adds its 104 registers and repairs the paths that miss under the coupling of neighbouring wires, as a timing ECO on release 1.1's routed layout"
 
-# Bounds of the ECO plan
+# Bounds of the ECO plan. The copied cones hold about 5,000 cells and replace
+# release 1.1's 5,016, and repair may add two fifths more. Only the release's
+# cells on paths that miss under the coupling model may be resized or moved
+# (1,357 of them in the plan's run). The incremental routes may reach
+# neighbours of the changed nets, up to a third of the block's 59,500 nets.
 [[goal]]
 figure = "cells_added"
-max = 9000
+max = 7000
 
 [[goal]]
 figure = "cells_removed"
 max = 5500
 
 [[goal]]
-figure = "cells_moved"
-max = 1500
+figure = "cells_resized"
+max = 1400
 
 [[goal]]
-figure = "cells_resized"
-max = 1500
+figure = "cells_moved"
+max = 1400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18000
+max = 20000
