@@ -18,7 +18,7 @@ UPDATE_BENCH := $(CURDIR)/tests/update/update_sequences_tb.sv
 UPDATE_PATCHES_1.1 := eco/rtl.patch
 UPDATE_PATCHES_1.2 := eco/rtl.patch eco/timing.patch
 
-.PHONY: update-sequences update-sequences-vectors update-sequences-unit update-sequences-broken
+.PHONY: update-sequences update-sequences-vectors update-sequences-unit update-sequences-broken update-sequences-fault
 
 # ---------------------------------------------------------------------------
 # Both releases, each in a folder of its own; both run before the target fails
@@ -64,11 +64,26 @@ endif
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# Release 1.2's unit with the STEP copy loaded only in UPDATE and reset, not
-# in LOAD, so that the first term of an update after a STEP change shifts by
-# the old STEP. The test must fail on it.
+# Release 1.2's unit with one fault put in at a time. The test must fail on
+# each, with a mismatch of the kind given.
 
 UPDATE_BROKEN_DIR ?= build/update_sequences_broken
+UPDATE_BROKEN_UNIT = $(UPDATE_BROKEN_DIR)/release_1.2/rtl/bmc_update.sv
+UPDATE_FAULTS := step restore
+
+# The STEP copy is loaded only in UPDATE and reset, not in LOAD, so the first
+# term of an update after a STEP change shifts by the old STEP
+UPDATE_FAULT_EDIT_step = s/^(\s*)step_held <= step;/$$1if (update_active || core_reset) step_held <= step;/
+UPDATE_FAULT_CHECK_step = MISMATCH in update .*: bank term 0 phase
+UPDATE_FAULT_TEXT_step = the STEP copy is not loaded in LOAD
+
+# The put-back flag is loaded only in UPDATE, so a put-back left pending by a
+# core reset rewrites the held term in the profile loads that follow
+UPDATE_FAULT_EDIT_restore = s/^(\s*)restore <= apply && !term_fits;/$$1if (update_active) restore <= apply && !term_fits;/
+UPDATE_FAULT_CHECK_restore = MISMATCH in load .*: bank term [0-3] phase
+UPDATE_FAULT_TEXT_restore = the put-back flag is loaded only in UPDATE
+
+FAULT ?= step
 
 update-sequences-broken:
 	rm -rf $(UPDATE_BROKEN_DIR) && mkdir -p $(UPDATE_BROKEN_DIR)/release_1.2
@@ -76,15 +91,21 @@ update-sequences-broken:
 	cd $(UPDATE_BROKEN_DIR)/release_1.2 && for patch_file in $(UPDATE_PATCHES_1.2); do \
 	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch_file || exit 1; \
 	done
-	perl -pe 's/^(\s*)step_held <= step;/$$1if (update_active || core_reset) step_held <= step;/' \
-	  $(UPDATE_BROKEN_DIR)/release_1.2/rtl/bmc_update.sv > $(UPDATE_BROKEN_DIR)/bmc_update.sv
-	@if cmp -s $(UPDATE_BROKEN_DIR)/release_1.2/rtl/bmc_update.sv $(UPDATE_BROKEN_DIR)/bmc_update.sv; then \
-	  echo "update-sequences-broken: FAIL, the STEP copy was not found"; exit 1; fi
-	diff $(UPDATE_BROKEN_DIR)/release_1.2/rtl/bmc_update.sv $(UPDATE_BROKEN_DIR)/bmc_update.sv || true
 	$(MAKE) -f $(UPDATE_TEST) --no-print-directory update-sequences-vectors UPDATE_DIR=$(UPDATE_BROKEN_DIR)
+	$(foreach fault,$(UPDATE_FAULTS),$(MAKE) -f $(UPDATE_TEST) --no-print-directory update-sequences-fault \
+	  UPDATE_BROKEN_DIR=$(UPDATE_BROKEN_DIR) FAULT=$(fault) &&) true
+	@echo "update-sequences-broken: PASS, the test failed on every fault ($(UPDATE_FAULTS))"
+
+update-sequences-fault:
+	perl -pe '$(UPDATE_FAULT_EDIT_$(FAULT))' $(UPDATE_BROKEN_UNIT) > $(UPDATE_BROKEN_DIR)/$(FAULT).sv
+	@if cmp -s $(UPDATE_BROKEN_UNIT) $(UPDATE_BROKEN_DIR)/$(FAULT).sv; then \
+	  echo "update-sequences-broken: FAIL, the $(FAULT) fault was not put in"; exit 1; fi
+	diff $(UPDATE_BROKEN_UNIT) $(UPDATE_BROKEN_DIR)/$(FAULT).sv || true
 	if $(MAKE) -f $(UPDATE_TEST) --no-print-directory update-sequences-unit UPDATE_DIR=$(UPDATE_BROKEN_DIR) \
-	  UNIT_NAME=run UNIT_FILE=$(UPDATE_BROKEN_DIR)/bmc_update.sv; then \
-	  echo "update-sequences-broken: FAIL, the test passed on the broken unit"; exit 1; fi
-	grep -q '^update_sequences: MISMATCH in update .*: next_coef term 0 phase' $(UPDATE_BROKEN_DIR)/run/sim.log
-	grep -q '^update_sequences: FAIL, [1-9][0-9]* mismatches' $(UPDATE_BROKEN_DIR)/run/sim.log
-	@echo "update-sequences-broken: PASS, the test failed on the unit whose STEP copy is not loaded in LOAD"
+	  UNIT_NAME=$(FAULT) UNIT_FILE=$(UPDATE_BROKEN_DIR)/$(FAULT).sv; then \
+	  echo "update-sequences-broken: FAIL, the test passed on the unit in which $(UPDATE_FAULT_TEXT_$(FAULT))"; exit 1; fi
+	@grep -q '^update_sequences: $(UPDATE_FAULT_CHECK_$(FAULT))' $(UPDATE_BROKEN_DIR)/$(FAULT)/sim.log || { \
+	  echo "update-sequences-broken: FAIL, no '$(UPDATE_FAULT_CHECK_$(FAULT))' in $(UPDATE_BROKEN_DIR)/$(FAULT)/sim.log"; exit 1; }
+	@grep -q '^update_sequences: FAIL, [1-9][0-9]* mismatches' $(UPDATE_BROKEN_DIR)/$(FAULT)/sim.log || { \
+	  echo "update-sequences-broken: FAIL, $(UPDATE_BROKEN_DIR)/$(FAULT)/sim.log ends without a count of mismatches"; exit 1; }
+	@echo "update-sequences-broken: the test failed on the unit in which $(UPDATE_FAULT_TEXT_$(FAULT))"
