@@ -9,7 +9,10 @@ update was reviewed against the requirements, the specification and the
 patch by a reviewer who had no part in it, and added cases 23 and 24.
 Release 1.2's timing change to the update (``eco/timing.patch``) and release
 1.1's first-phase retiming were reviewed in the same way, by another reviewer
-who had no part in either, and added cases 25 and 26. Each row gives the
+who had no part in either, and added cases 25 and 26. The later change of
+that patch, which puts a held term's old values back one cycle after its
+candidates, was reviewed again by a reviewer who had no part in it, and
+added case 27. Each row gives the
 failing case as found, the fix that the specification now carries, and the
 test or run that covers it. Runs are named as in the testbench's test plan and
 the flow's run records.
@@ -238,6 +241,22 @@ the flow's run records.
        functional use. The reset passes through CLEAR and LOAD, which reload
        every such register.
      - not simulated: functional use after scan lies outside every test
+   * - 27
+     - The update sequence test compared ``next_coef`` and ``limit`` after
+       every edge, although the specification fixes neither inside UPDATE,
+       so release 1.2 failed it on values that nothing reads. It also had no
+       profile load right after a core reset in UPDATE, so a copy whose
+       put-back flag is loaded only in UPDATE passed all 24,576 sequences,
+       though its next profile load writes zeros over seven phases of the
+       held term.
+     - minor
+     - The test checks the bank after every bank load, the limit flags that
+       a copy of STATUS takes at the end of UPDATE, and ``next_coef`` while
+       write-back reads it. The generator adds core resets at the edges that
+       write a held term and put one back, each followed at once by a
+       profile load, with a coverage bin for each.
+     - ``make update-sequences``; ``make update-sequences-broken`` (the
+       put-back flag loaded only in UPDATE)
 
 The same review worked these cases through without finding a fault:
 accumulators at plus and minus (2^23 - 1), STEP 0 to 15, coefficients at
@@ -278,9 +297,23 @@ fault:
   patch changes, and a core reset in each cycle of UPDATE and LOAD.
 
 ``make update-sequences`` (``tests/update``) makes the review's sequences a
-test. It runs 24,576 update sequences, with 1,209 profile loads and 217 core
+test. It runs 24,576 update sequences, with 1,241 profile loads and 230 core
 resets, on the update units of releases 1.1 and 1.2 against the model and
-the specification's formula, and both pass. Besides that test, the review
+the specification's formula, checks the bank after each of 25,861 bank
+loads, and both pass.
+
+The second review worked a held term at each of the four term positions,
+core resets whose first edge falls on each UPDATE count, LOAD and CONTROL
+writes right after a reset, freeze, write-back and register reads through
+without a fault. A formal proof without a depth bound, outside the
+repository, showed release 1.2's update unit equal to a copy that writes
+``term_fits ? candidate : coef`` at once, as release 1.1 does, from any
+internal state and with resets of any length, and failed on four wrong
+versions of the put-back. A proof against release 1.1's own unit gave no
+answer in 40 minutes, because their arithmetic differs. A lockstep
+simulation of the whole block, release 1.1 against release 1.2, for 25.9
+million cycles (12,663 updates, 4,217 core resets) found no difference
+outside the repository. Besides that test, the review
 ran a lockstep simulation of the whole block, release 1.1 against release
 1.2, for 12 million cycles (7,205 updates, TERMS 4 and 3) with no difference,
 outside the repository. An equivalence check of release 1.1's RTL against a

@@ -566,8 +566,9 @@ earlier, and for a held term's old values one cycle later, than in release
 core reset, never within UPDATE. The last term is put back at count 6, one
 edge before the bank takes ``next_coef``. A held term's candidates stand in
 ``next_coef`` for that one cycle only, where nothing reads them. A core
-reset during UPDATE may leave them there, and the LOAD that always follows
-the reset writes every row of ``next_coef`` before the bank takes it. The update also
+reset during UPDATE may leave them there, or the bank's reset values, and
+the LOAD that always follows the reset writes every row of ``next_coef``
+before the bank takes it. The update also
 holds its own copy of STEP, loaded on every edge of its gated clock. STEP
 changes only at an accepted CONTROL write or a core reset. Each is followed
 by LOAD, in which that clock runs for ten cycles before any update, and a

@@ -158,6 +158,8 @@ class Stream:
         self.updates = 0
         self.carried = 0
         self.since_load = False
+        self.reset_in_update = False
+        self.held_pending = None
         self.cover = Counter()
 
     def gap(self):
@@ -173,6 +175,12 @@ class Stream:
         rows = " ".join(rows_words(bank))
         self.lines.append(f"load {self.gap()} {step} {reset_at} {reset_length} {rows} {bank_word(bank)}")
         self.cover["load"] += 1
+        if self.reset_in_update:
+            self.cover["load right after a core reset in UPDATE"] += 1
+        if self.held_pending:
+            self.cover[f"load right after a reset with a held term pending, {self.held_pending}"] += 1
+        self.reset_in_update = False
+        self.held_pending = None
         if step != self.step:
             self.cover["load with a new STEP"] += 1
         if self.updates and self.since_load:
@@ -188,6 +196,8 @@ class Stream:
             self.since_load = False
 
     def reset(self, length):
+        self.reset_in_update = False
+        self.held_pending = None
         self.lines.append(f"reset {self.gap()} {length}")
         self.cover["reset between phases"] += 1
         self.after_reset()
@@ -248,11 +258,24 @@ class Stream:
             self.cover["ITERATION other"] += 1
         if self.since_load:
             self.cover["bank from the previous update"] += 1
+        self.reset_in_update = reset_at >= 0
+        self.held_pending = None
         if reset_at >= 0:
             self.cover[f"reset in UPDATE at count {reset_at}"] += 1
             self.cover["reset of one cycle" if reset_length == 1 else "reset of several cycles"] += 1
+            # At the reset's first edge the unit writes term count - 2, and
+            # release 1.2 puts term count - 3 back
+            applied, restored = reset_at - 2, reset_at - 3
+            if 0 <= applied < TERMS and limits[applied]:
+                self.cover[f"held term written at a reset's first edge, count {reset_at}"] += 1
+                self.held_pending = "one cycle" if reset_length == 1 else "several cycles"
+            if 0 <= restored < TERMS and limits[restored]:
+                self.cover[f"held term put back at a reset's first edge, count {reset_at}"] += 1
             self.after_reset()
         else:
+            for t in range(TERMS):
+                if limits[t]:
+                    self.cover[f"term {t} held, UPDATE finished"] += 1
             self.bank = new
             self.iteration = (iteration + 1) & 0xFFFF
             self.since_load = True
@@ -290,6 +313,15 @@ def aimed_term(rng, step, iteration, target):
         others = [v for k, v in enumerate(candidate) if k != phase]
         if candidate[phase] == target and all(COEF_MIN <= v <= COEF_MAX for v in others):
             return coefs, accs
+    return None
+
+
+def held_term(rng, step, iteration):
+    # One phase just out of range, the others in it
+    for _ in range(8):
+        aimed = aimed_term(rng, step, iteration, rng.choice([COEF_MAX + 1, COEF_MIN - 1]))
+        if aimed is not None:
+            return aimed
     return None
 
 
@@ -365,6 +397,24 @@ def build(seed, total):
         stream.reset(length)
         stream.update(random_accumulators_all(rng, stream.step))
 
+    # Core resets at the edges that write a held term and put one back,
+    # each followed at once by a profile load
+    for count in range(2, TERMS + 3):
+        for length in (1, 2, rng.randint(3, 20)):
+            step = rng.randrange(16)
+            iteration = rng.randint(0, 0xFFFF)
+            bank = random_bank(rng)
+            accs = random_accumulators_all(rng, step)
+            for t in (count - 2, count - 3):
+                if 0 <= t < TERMS:
+                    aimed = held_term(rng, step, iteration)
+                    if aimed is not None:
+                        bank[t], accs[t] = aimed
+            stream.load(bank, step)
+            stream.update(accs, iteration=iteration, reset_at=count, reset_length=length)
+            stream.load(random_bank(rng), rng.randrange(16))
+            stream.update(random_accumulators_all(rng, stream.step))
+
     # Random chains: the bank carried from update to update, with profile
     # loads, STEP changes, jumps of ITERATION and core resets between them
     while stream.updates < total:
@@ -401,6 +451,11 @@ REQUIRED = (
     + [f"reset in UPDATE at count {c}" for c in range(UPDATE_CYCLES)]
     + [f"reset in LOAD at count {c}" for c in range(LOAD_CYCLES)]
     + ["reset between phases", "reset of one cycle", "reset of several cycles"]
+    + [f"term {t} held, UPDATE finished" for t in range(TERMS)]
+    + [f"held term written at a reset's first edge, count {c}" for c in range(2, TERMS + 2)]
+    + [f"held term put back at a reset's first edge, count {c}" for c in range(3, TERMS + 3)]
+    + ["load right after a core reset in UPDATE", "load right after a reset with a held term pending, one cycle",
+       "load right after a reset with a held term pending, several cycles"]
     + ["load", "load with a new STEP", "load between updates", "bank from the previous update"]
 )
 

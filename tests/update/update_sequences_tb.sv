@@ -64,10 +64,19 @@ module update_sequences_tb;
     end
   end
 
-  // Expected outputs, and the record being run
-  logic [TERMS*80-1:0] expect_coef;
-  logic [TERMS-1:0]    expect_limit;
-  bit                  coef_known = 1'b0;
+  // STATUS copy, loaded with the limit flags at the edge that ends UPDATE
+  logic [TERMS-1:0] status_limit;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      status_limit <= '0;
+    end else if (update_active && count == 11'd7) begin
+      status_limit <= limit;
+    end
+  end
+
+  // Expected bank and flags, and the record being run
+  logic [TERMS*80-1:0] expect_bank = '0;
   logic [TERMS*10-1:0] rows [8];
   logic [TERMS*80-1:0] record_coef;
   logic [TERMS-1:0]    record_limit;
@@ -80,45 +89,41 @@ module update_sequences_tb;
   int                  failed_records = 0;
   bit                  record_failed = 1'b0;
   int                  edge_number = 0;
+  int                  bank_loads = 0;
+  int                  bank_checks = 0;
+  int                  completed_updates = 0;
+  int                  writeback_checks = 0;
+  bit                  writeback = 1'b0;
 
   function automatic string where_text();
     return $sformatf("%s, edge %0d (%.3f ns)", record_name, edge_number, $realtime);
   endfunction
 
-  // Note the writes that the coming edge makes, as the unit's function asks
-  task automatic expect_edge();
-    if (load_active && count >= 11'd1 && count <= 11'd8) begin
-      for (int t = 0; t < TERMS; t++) begin
-        expect_coef[(t*8 + int'(count) - 1)*10 +: 10] = rows[int'(count) - 1][t*10 +: 10];
-      end
-    end
-    if (update_active && count >= 11'd2 && count < 11'(TERMS + 2)) begin
-      expect_coef[(int'(count) - 2)*80 +: 80] = record_coef[(int'(count) - 2)*80 +: 80];
-      expect_limit[int'(count) - 2] = record_limit[int'(count) - 2];
-    end
-    if (core_reset) begin
-      expect_limit = '0;
-    end
-    if (load_active && count == 11'd9) begin
-      coef_known = 1'b1;
-    end
-  endtask
-
-  // Compare both outputs after an edge, phase by phase
-  task automatic compare();
-    if (limit !== expect_limit) begin
-      report($sformatf("limit %b, expected %b", limit, expect_limit));
-    end
-    if (coef_known && next_coef !== expect_coef) begin
-      for (int t = 0; t < TERMS; t++) begin
-        for (int k = 0; k < 8; k++) begin
-          if (next_coef[(t*8+k)*10 +: 10] !== expect_coef[(t*8+k)*10 +: 10]) begin
-            report($sformatf("next_coef term %0d phase %0d is %0d, expected %0d", t, k,
-                             $signed(next_coef[(t*8+k)*10 +: 10]), $signed(expect_coef[(t*8+k)*10 +: 10])));
-          end
+  // Compare a coefficient set with the expected bank, phase by phase
+  task automatic compare_coefs(input string name, input logic [TERMS*80-1:0] actual);
+    for (int t = 0; t < TERMS; t++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (actual[(t*8+k)*10 +: 10] !== expect_bank[(t*8+k)*10 +: 10]) begin
+          report($sformatf("%s term %0d phase %0d is %0d, expected %0d", name, t, k,
+                           $signed(actual[(t*8+k)*10 +: 10]), $signed(expect_bank[(t*8+k)*10 +: 10])));
         end
       end
     end
+  endtask
+
+  // Check the bank after it is replaced, and STATUS after an update
+  task automatic check_bank(input bit update_phase);
+    bank_checks++;
+    compare_coefs("bank", coef);
+    if (update_phase && status_limit !== record_limit) begin
+      report($sformatf("limit flags %b, expected %b", status_limit, record_limit));
+    end
+  endtask
+
+  // Write-back reads next_coef while the unit's clock is stopped after UPDATE
+  task automatic check_writeback();
+    writeback_checks++;
+    compare_coefs("write-back row", next_coef);
   endtask
 
   task automatic report(input string text);
@@ -134,6 +139,8 @@ module update_sequences_tb;
 
   // One cycle: hold the controller's outputs, take the edge, check after it
   task automatic cycle(input bit update_phase, input bit load_phase, input bit reset, input int phase_count);
+    bit clock_runs;
+    bit loads_bank;
     update_active = update_phase;
     load_active = load_phase;
     core_reset = reset;
@@ -143,10 +150,20 @@ module update_sequences_tb;
     end else begin
       profile_read_data = rows[phase_count - 1];
     end
-    expect_edge();
+    clock_runs = update_phase || load_phase || reset;
+    loads_bank = !reset && ((load_phase && phase_count == 9) || (update_phase && phase_count == 7));
     @(negedge clk);
     edge_number++;
-    compare();
+    if (clock_runs) begin
+      writeback = 1'b0;
+    end
+    if (loads_bank) begin
+      check_bank(update_phase);
+      writeback = update_phase;
+    end
+    if (writeback) begin
+      check_writeback();
+    end
   endtask
 
   // Cycles in which the unit's clock is stopped: capture, correlation,
@@ -177,9 +194,11 @@ module update_sequences_tb;
     for (int k = 0; k < 8; k++) begin
       rows[k] = '0;
     end
+    expect_bank = '0;
     for (int c = 0; c < LOAD_CYCLES; c++) begin
       cycle(1'b0, 1'b1, 1'b0, c);
     end
+    bank_loads++;
     gap(1);
   endtask
 
@@ -187,6 +206,7 @@ module update_sequences_tb;
   task automatic run_load(input int gap_cycles, input int new_step, input int reset_at, input int reset_length);
     gap(gap_cycles);
     step = 4'(new_step);
+    expect_bank = record_coef;
     for (int c = 0; c < LOAD_CYCLES; c++) begin
       if (c == reset_at) begin
         core_reset_from(1'b0, 1'b1, c, reset_length);
@@ -194,9 +214,7 @@ module update_sequences_tb;
       end
       cycle(1'b0, 1'b1, 1'b0, c);
     end
-    if (coef !== record_coef) begin
-      report("the bank after the load differs from the profile");
-    end
+    bank_loads++;
   endtask
 
   // One update; the accumulators settle in the last gap cycle, at the end of correlation
@@ -211,6 +229,7 @@ module update_sequences_tb;
       jumps++;
     end
     cycle(1'b0, 1'b0, 1'b0, 257);
+    expect_bank = record_coef;
     for (int c = 0; c < UPDATE_CYCLES; c++) begin
       if (c == reset_at) begin
         core_reset_from(1'b1, 1'b0, c, reset_length);
@@ -218,10 +237,9 @@ module update_sequences_tb;
       end
       cycle(1'b1, 1'b0, 1'b0, c);
     end
+    bank_loads++;
+    completed_updates++;
     iteration = iteration + 16'd1;
-    if (coef !== record_coef) begin
-      report("the bank after the update differs from the expected one");
-    end
   endtask
 
   string path;
@@ -262,8 +280,6 @@ module update_sequences_tb;
     line_number = 2;
 
     // Power up in reset, then clear and load profile 0
-    expect_limit = '0;
-    expect_coef = '0;
     core_reset_from(1'b0, 1'b0, 0, POWER_UP_RESET);
     resets = 0;
 
@@ -326,6 +342,13 @@ module update_sequences_tb;
     end
     $fclose(handle);
 
+    // Every bank load and every finished update must have been checked
+    if (bank_checks != bank_loads || writeback_checks < completed_updates || completed_updates == 0) begin
+      $display("update_sequences: FAIL, %0d bank checks for %0d bank loads, %0d write-back checks for %0d updates",
+               bank_checks, bank_loads, writeback_checks, completed_updates);
+      failed = 1'b1;
+    end
+
     if (failed || mismatches != 0 || updates == 0) begin
       $display("update_sequences: FAIL, %0d mismatches in %0d of %0d records (%0d update sequences, %0d loads, %0d core resets)",
                mismatches, failed_records, updates + loads + resets, updates, loads, resets);
@@ -333,6 +356,8 @@ module update_sequences_tb;
     end
     $display("update_sequences: PASS, %0d update sequences, %0d profile loads, %0d core resets, %0d jumps of ITERATION, %0d edges",
              updates, loads, resets, jumps, edge_number);
+    $display("update_sequences: %0d bank loads (%0d after an update) and %0d write-back cycles checked",
+             bank_checks, completed_updates, writeback_checks);
     $finish;
   end
 
