@@ -143,6 +143,32 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 26,587
 
+   * - ``r14_crosstalk_classes``, coupling estimate of releases 1.0 and
+       1.1 by class
+     - routed, router's coupling estimate only
+     - -10.6 (1.0), -139.3 (1.1) with coupling
+     - -43.6, -44,022.2 with coupling
+     - +7.6, +7.9 with coupling
+     - 
+     - 
+     - 26,587
+   * - ``r15_timing_eco``, release 1.2's timing ECO, attempts a to e
+     - routed ECO, router's figures and ``--only`` checks
+     - -15.3 (c), -43.3 (e) with coupling; +20.9 (c), +23.7 (e) plain
+     - -118.5 (c), -333.8 (e) with coupling
+     - +12.3 (c), +12.4 (e) plain
+     - 
+     - 0
+     - 26,587
+   * - ``r16_clean_three_releases``, clean checkout of ``7d85a55``
+     - 1.0 and 1.1 SIGNOFF PASS with own scripts; 1.2 stopped on clock slew
+     - +22.3 (1.0), +22.3 (1.1)
+     - 0
+     - +12.1 (1.0), +12.1 (1.1)
+     - 0
+     - 0
+     - 26,587
+
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
 ``scioto_bmc`` and those of release 1.1's ECO layout of run 12 under
 ``scioto_bmc_eco``. It is

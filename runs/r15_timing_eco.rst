@@ -2,15 +2,15 @@ Run 15: release 1.2, the timing ECO on release 1.1's routed database
 ======================================================================
 
 Release 1.2 keeps release 1.1's function and closes most of its coupling
-estimate. ``make eco-timing`` patches a copy of the RTL with
+estimate, though not all of it, and it is not yet released. ``make eco-timing`` patches a copy of the RTL with
 ``eco/rtl.patch`` and then ``eco/timing.patch``, synthesizes it with
 ``tools/synth_timing.tcl``, copies the changed cones of the update's
 registers into release 1.1's final database, places and repairs them with
 the router's coupling model in view, routes incrementally, fills and merges
 the GDS. Release 1.1's own ECO is rebuilt first, unchanged. Figures below
-are from the ECO's summary and from ``make crosstalk-classes`` on a build of
-commit ``7d85a55``'s scripts. The whole sign-off of the clean run is in
-run 16.
+are from the ECO's summary and from ``make crosstalk-classes`` on builds of
+the scripts of commit ``7d85a55`` (attempts a to d) and ``bea191a``
+(attempt e). Run 16 records the clean run of ``7d85a55``.
 
 The change
 ----------
@@ -30,8 +30,14 @@ The physical changes, in ``flow/eco.tcl`` under the options that
 
 - Each new register is moved, after global placement, to the clock leaf of
   the nearest register behind the same clock gate, at most eight new ones a
-  leaf (14 leaves). Left on the leaf of the register that named them, the
-  101 new registers loaded one leaf and broke hold into them by 133 ps.
+  leaf (14 of the gate's 21 leaves). Left on the leaf of the register that
+  named them, the 101 new registers loaded one leaf and broke hold into them
+  by 133 ps. With eight more, a leaf's LVT BUFx6f gave 65.9 ps of clock slew
+  at TT in run 16, over the sign-off limit of 60 ps, so from commit
+  ``bea191a`` the 14 leaf buffers take their SLVT twins, which have the same
+  footprint. Capping every leaf at 35 registers instead spread the new ones
+  over 19 leaves, lost 5.9 ps of plain setup and gave -92.5 ps with
+  coupling, and was not kept.
 - The new registers and the three first-phase flip-flops of release 1.1 are
   stitched where they are placed, the closest pairs of register and chained
   flop of the same clock first, with no chain past an even share (831). The
@@ -91,20 +97,29 @@ figures are the router's timing of the same stage.
      - -64.5 / +6.6
      - +22.3 / +12.3
      - not recorded
+   * - e. c with the SLVT leaf buffers (kept, commit ``bea191a``)
+     - not recorded
+     - -43.3 / +7.6, 30 ends
+     - +23.7 / +12.4
+     - ``leak_sum`` from ``count``, ``correction_q`` from ``next_coef``,
+       ``restore`` and ``limit`` from ``sum``
 
 In attempt b the copied adders of the range check were ripple chains,
 because synthesis met the clock on ideal trees with 2 ps to spare. The
 synthesis margin of attempt c made them fast and took the estimate from
 -191.7 to -15.3 ps. More margin and a repair margin (d) added 500 buffers
-and lost 49 ps, so c is kept. Three different attempts missed, so the miss
-stands in ``signoff/pending`` under ``crosstalk-classes`` and the release
-goes on. ``make crosstalk-timing`` reports it as open and fails once the row
-is gone; without the row it failed, as it must.
+and lost 49 ps. Attempt c broke the clock slew limit, and the faster leaf
+buffers of e moved the update clock's leaves earlier, after which the routed
+rounds stopped at -43.3 ps when the second lost 6.6 ps. Attempt e is the
+best layout that the sign-off command's clock checks pass (``--only
+clocks,frozen``, 16 of 16 and 5 of 5). The miss stands in ``signoff/pending``
+under ``crosstalk-classes``. ``make crosstalk-timing`` reports it as open and
+fails once the row is gone; without the row it failed, as it must.
 
 .. image:: r15_timing_final.png
    :width: 700
 
-The ECO's summary (``build/flow_timing/eco/summary.txt``):
+The ECO's summary of attempt c (``build/flow_timing/eco/summary.txt``):
 
 .. code-block:: text
 
@@ -119,15 +134,20 @@ The ECO's summary (``build/flow_timing/eco/summary.txt``):
    slow setup worst slack with coupling: -15.3 ps
    fast hold worst slack with coupling: 6.2 ps
 
-The sign-off command counts 6,450 cells added, 5,016 removed, 794 resized,
-203 moved and 17,152 nets routed again (``--only frozen``); the
-configuration's bounds are 7,000, 5,500, 1,400, 1,400 and 20,000.
+For attempt c the sign-off command counts 6,450 cells added, 5,016 removed,
+794 resized, 203 moved and 17,152 nets routed again (``--only frozen``); the
+configuration's bounds are 7,000, 5,500, 1,400, 1,400 and 20,000. The picture
+is of attempt c.
 
 Coupling estimate by class
 --------------------------
 
-Ends that miss setup at SS, by run 14's groups. No end misses hold in any
-release.
+Ends that miss setup at SS, by run 14's groups, with attempt c for release
+1.2. No end misses hold in any release. Attempt e misses on 30 ends: 11 in
+the update (worst -43.4 ps, ``leak_sum`` from ``count``), 6 in the bank's
+correction registers and the profile write data (-38.6 ps, from
+``next_coef``), 2 in the coefficient readback (-11.1 ps), 1 in ``step``
+(-7.9 ps) and 10 other release ends at -2.0 ps or better.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +186,8 @@ release.
      - 510, -139.3
      - 25, -15.3
 
-What is left
-------------
+What is left (attempt c)
+------------------------
 
 - The worst path runs from ``first_phase`` through the remainder compare
   into the carry-in of the candidate's adder and the range check to
