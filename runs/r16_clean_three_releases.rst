@@ -36,6 +36,45 @@ that layout the sign-off command's clock and frozen checks pass (``--only
 clocks,frozen``: 16 of 16 and 5 of 5), at the cost of a worse coupling
 estimate (run 15, attempt e).
 
+Release 1.2 at commit ``bea191a``
+---------------------------------
+
+``make signoff-timing`` then ran on a working build of commit ``bea191a``
+(not a clean checkout). The whole sign-off gave 29 checks passed, the
+``record`` check failed because ``runs/signoff.csv`` has no row for the
+configuration yet, and every other check passed: clocks 16 of 16, frozen 5 of
+5, goals 14 of 14, bench, coverage and mutants (93.3%, control 95.0%),
+equivalence, DRC and LVS.
+
+.. code-block:: text
+
+   setup at SS +24.1 ps, hold at FF +12.1 ps (release 1.1: +22.3, +12.1)
+   shift setup at SS +4.64 ns, hold at FF +12.1 ps
+   52,063 placed cells, 58.8% utilization, power 46.59 mW, IR drop 1.25%
+   port skew 21.1 ps
+   cells added 6,691, removed 5,066, resized 607, moved 158; 17,369 nets routed again
+
+Of the project's scripts, the lockup links and the risk report passed
+(worst ``adc_*`` setup +24.1 ps; channels' most used edges 100% of 16 free M3
+tracks, 337 and 217 full edges, no congested edge), the stage spread is
+114.2 ps, and the crosstalk report of releases 1.0 and 1.1 ran. The
+floorplan and scan check and the scan shift failed on one rule: the chains
+hold 825 to 831 flops, and the check allows a spread of one. The ECO's
+stitching bounded each chain at an even share but did not fill the chain
+far from the update. The four-state reset checks of release 1.2 did not run,
+because the scan shift stopped that make call.
+
+A trial that gave every chain its exact share (830 or 831 flops, the
+chains that were longest before taking the odd flops) passed the floorplan
+and scan check, the scan shift, both four-state reset checks and the stage
+spread (119.8 ps), and the sign-off command's slack, clock and frozen
+checks (``--only``). But its routed repair went another way: setup at SS
++14.1 ps and hold at FF +12.1 ps by the sign-off command, 7,032 cells added
+(over the configuration's bound of 7,000), and the coupling estimate -34.1
+ps on 26 ends. Its plain setup falls more than 5 ps below release 1.1's
++22.3 ps, so it was not committed, and release 1.2 stays at commit
+``bea191a``'s layout.
+
 Repeatability
 -------------
 
@@ -73,3 +112,4 @@ What was not done
 - Release 1.2's whole sign-off on a clean checkout, its own scripts, the
   ``--release`` run and its hand-off views (``make handoff-timing``).
 - Release 1.2 with the SLVT leaf buffers was not built twice for comparison.
+- The ``--record`` run of release 1.2's configuration.
