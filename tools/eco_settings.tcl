@@ -6,7 +6,10 @@
 # command does
 proc repair_eco_hold {} {
   time_with_coupling
-  repair_timing -hold -hold_margin 6
+  # ECO_HOLD_MARGIN: the hold slack that the repair aims at, 6 ps unless
+  # given; the coupling already counts what switching neighbours take
+  set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6}]
+  repair_timing -hold -hold_margin $margin
   set_signoff_aim -off
 }
 
@@ -34,5 +37,28 @@ proc time_plain {} {
 # time with area far beyond the default price, and close every end within
 # reach where some cannot meet
 proc set_timing_eco_prices {} {
-  set_opt_config -area_per_period 20 -close_reachable 1
+  # ECO_AREA_PER_PERIOD: percent of area that 1 % of period is worth, 20
+  # unless given
+  set price [expr {[info exists ::env(ECO_AREA_PER_PERIOD)] ? $::env(ECO_AREA_PER_PERIOD) : 20}]
+  set_opt_config -area_per_period $price -close_reachable 1
+  # ECO_WIDE_LATE_NETS: setup repair on global routes gives long late nets a
+  # rule that keeps the next tracks free, so that they have fewer neighbours
+  if {[info exists ::env(ECO_WIDE_LATE_NETS)]} {
+    set_opt_config -wide_late_nets $::env(ECO_WIDE_LATE_NETS)
+  }
+  # ECO_EFFORT: normal or high; high runs more rounds of optimization
+  if {[info exists ::env(ECO_EFFORT)]} {
+    set_opt_config -effort $::env(ECO_EFFORT)
+  }
+}
+
+# A repair round as a trial that the ECO keeps or takes back, with its wires
+proc begin_eco_round {} {
+  begin_trial
+}
+proc keep_eco_round {} {
+  end_trial -keep
+}
+proc take_eco_round_back {} {
+  end_trial -undo
 }
