@@ -685,19 +685,9 @@ write_db $work/placed.odb
 # was built
 set stitch_mode [expr {[info exists ::env(ECO_STITCH)] ? $::env(ECO_STITCH) : "shortest"}]
 if {$stitch_mode eq "near"} {
-  # Take the listed registers of the release off their chains, so that they
-  # go back on beside their logic with the new ones
-  set restitch {}
-  if {[info exists ::env(ECO_RESTITCH)]} {
-    foreach pattern $::env(ECO_RESTITCH) {
-      dict for {name inst} $registers {
-        if {[string match $pattern $name] && [lsearch -exact $new_registers $inst] < 0} {
-          lappend restitch $inst
-        }
-      }
-    }
-  }
-  foreach inst $restitch {
+  # Take a flop off its chain, joining the flop before it to the one after
+  # it, and remove the buffers that are left driving nothing on the old link
+  proc take_off_chain {inst} {
     set input [$inst findITerm SI]
     set chain_net [$input getNet]
     set sinks [scan_sinks [[$inst findITerm QN] getNet]]
@@ -720,7 +710,6 @@ if {$stitch_mode eq "near"} {
     $input disconnect
     touch $chain_net
     touch $old
-    # Remove the buffers left driving nothing on the old link
     while {[loads $old] == 0} {
       set driver ""
       foreach iterm [$old getITerms] {
@@ -735,10 +724,40 @@ if {$stitch_mode eq "near"} {
       $driver setDoNotTouch 0
       $next setDoNotTouch 0
       odb::dbInst_destroy $driver
-      dict unset touched [$old getId]
+      dict unset ::touched [$old getId]
       odb::dbNet_destroy $old
       set old $next
     }
+  }
+
+  # Put a flop on a chain just ahead of another
+  proc put_ahead {inst flop} {
+    set input [$flop findITerm SI]
+    set net [$input getNet]
+    $flop setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input disconnect
+    [$inst findITerm SI] connect $net
+    $input connect [[$inst findITerm QN] getNet]
+    $flop setDoNotTouch 1
+    touch $net
+    touch [[$inst findITerm QN] getNet]
+  }
+
+  # Take the listed registers of the release off their chains, so that they
+  # go back on beside their logic with the new ones
+  set restitch {}
+  if {[info exists ::env(ECO_RESTITCH)]} {
+    foreach pattern $::env(ECO_RESTITCH) {
+      dict for {name inst} $registers {
+        if {[string match $pattern $name] && [lsearch -exact $new_registers $inst] < 0} {
+          lappend restitch $inst
+        }
+      }
+    }
+  }
+  foreach inst $restitch {
+    take_off_chain $inst
     puts "eco: [$inst getName] taken off its chain"
   }
 
@@ -790,16 +809,7 @@ if {$stitch_mode eq "near"} {
     }
     set inst [odb::dbInst_getInst $block $inst_id]
     set flop [odb::dbInst_getInst $block $flop_id]
-    set input [$flop findITerm SI]
-    set net [$input getNet]
-    $flop setDoNotTouch 0
-    $net setDoNotTouch 0
-    $input disconnect
-    [$inst findITerm SI] connect $net
-    $input connect [[$inst findITerm QN] getNet]
-    $flop setDoNotTouch 1
-    touch $net
-    touch [[$inst findITerm QN] getNet]
+    put_ahead $inst $flop
     dict set placed_on $inst_id $chain
     dict incr lengths $chain
     dict set chain_of $inst_id $chain
@@ -811,10 +821,75 @@ if {$stitch_mode eq "near"} {
       error "eco: no chain has room near [$inst getName]"
     }
   }
+
+  # Even the chains out, within one flop of each other, as the floorplan and
+  # scan check requires. The chains far from the change took fewer new
+  # registers, so flops move from the longest chain to the shortest where
+  # the two pass closest: each time the nearest pair of a flop of the
+  # longest chain and a flop of the same clock on the shortest, the first
+  # going just ahead of the second. Only a flop with flops of its own clock
+  # on both sides moves, so that no lockup latch is passed. Sending the last
+  # new registers to the far chains instead gave links of up to 97 um, and
+  # least squared lengths over all of them gave a median of 29 um.
+  set moved_flops {}
+  while {1} {
+    set chains [trace_chains]
+    set longest ""
+    set shortest ""
+    dict for {chain flops} $chains {
+      if {$longest eq "" || [llength $flops] > [llength [dict get $chains $longest]]} {
+        set longest $chain
+      }
+      if {$shortest eq "" || [llength $flops] < [llength [dict get $chains $shortest]]} {
+        set shortest $chain
+      }
+    }
+    set from [dict get $chains $longest]
+    set to [dict get $chains $shortest]
+    if {[llength $from] - [llength $to] <= 1} {
+      break
+    }
+    set targets {}
+    foreach flop $to {
+      lassign [$flop getLocation] x y
+      dict lappend targets [clock_root [$flop findITerm CLK]] [list $flop $x $y]
+    }
+    set best ""
+    set best_distance Inf
+    for {set index 1} {$index < [llength $from] - 1} {incr index} {
+      set inst [lindex $from $index]
+      set root [clock_root [$inst findITerm CLK]]
+      if {![dict exists $targets $root] ||
+          [clock_root [[lindex $from [expr {$index - 1}]] findITerm CLK]] ne $root ||
+          [clock_root [[lindex $from [expr {$index + 1}]] findITerm CLK]] ne $root} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      foreach target [dict get $targets $root] {
+        lassign $target flop flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best_distance} {
+          set best [list $inst $flop]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no flop of chain $longest can move to chain $shortest"
+    }
+    lassign $best inst flop
+    take_off_chain $inst
+    put_ahead $inst $flop
+    $inst setDoNotTouch 1
+    lappend moved_flops $inst
+    puts [format "eco: %s moved from chain %d to chain %d, ahead of %s, %.1f um away" [$inst getName] \
+      $longest $shortest [$flop getName] [expr {$best_distance / double($dbu)}]]
+  }
   foreach inst $restitch {
     $inst setDoNotTouch 1
   }
-  puts "eco: [llength $stitched] registers stitched, chains of [join [dict values $lengths] {, }] flops"
+  set lengths [lmap {chain flops} $chains {llength $flops}]
+  puts "eco: [llength $stitched] registers stitched, [llength $moved_flops] flops moved, chains of [join $lengths {, }] flops"
 } else {
   # Put each new register, where it is placed, on a shortest chain, just
   # ahead of the nearest flop of its clock, so that any lockup latch before
@@ -874,14 +949,22 @@ proc timing_view {} {
 }
 
 # With the coupling in view, the cells and nets of the release that lie on
-# a path missing setup or hold may be resized, buffered and moved too
+# a path missing setup or hold may be resized, buffered and moved too. Paths
+# from input ports stay as the release has them: on global routes the
+# coupling puts the sample input's paths from adc_valid 42 ps short of hold,
+# which the detailed wires do not confirm, and the hold buffers that repair
+# put there took 20 ps of plain setup from paths with none to spare.
 set opened {}
 proc open_failing_paths {} {
   set count 0
   foreach side {max min} {
     foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 5000 \
         -endpoint_path_count 1 -slack_max 0] {
-      foreach point [get_property $path points] {
+      set points [get_property $path points]
+      if {[get_property [get_property [lindex $points 0] pin] is_port]} {
+        continue
+      }
+      foreach point $points {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} {
           continue
@@ -1021,19 +1104,44 @@ write_db $work/routed.odb
 # that meet hold by 52 ps on plain wires and miss it by up to 9.8 ps at FF,
 # since the early edges of long wires come sooner beside switching
 # neighbours.
+#
+# With the coupling in view each round is a trial, and a round that leaves
+# the worst setup slack worse than it found it is taken back, wires and all:
+# on release 1.2 a second round lost 6 to 23 ps. Since that takes the
+# round's hold repair back too, a round of hold repair alone follows.
 set previous -Inf
 set rounds [expr {$coupled ? 6 : 3}]
-for {set round 1} {$round <= $rounds} {incr round} {
+set last [expr {$coupled ? $rounds + 1 : $rounds}]
+set trial_open 0
+set hold_round 0
+for {set round 1} {$round <= $last} {incr round} {
   extract_parasitics -for_timing
   report_slack "after detailed routing, round $round"
   report_worst_ends
   set setup [lindex [worst_slacks] 2]
-  if {$round > 1 && ($setup >= 0 || $setup <= $previous + 1)} {
+  if {$trial_open} {
+    set trial_open 0
+    if {$setup < $previous} {
+      take_eco_round_back
+      lassign $saved rerouted opened new_ids
+      extract_parasitics -for_timing
+      puts [format "eco: repair round %d took the worst setup slack from %.1f to %.1f ps and is taken back" \
+        [expr {$round - 1}] $previous $setup]
+      report_slack "after repair round [expr {$round - 1}] was taken back"
+      set hold_round 1
+      break
+    }
+    keep_eco_round
+  }
+  if {$round > $rounds || ($round > 1 && ($setup >= 0 || $setup <= $previous + 1))} {
     break
   }
   set previous $setup
   if {$coupled} {
     open_failing_paths
+    set saved [list $rerouted $opened $new_ids]
+    begin_eco_round
+    set trial_open 1
   }
   set states [net_states]
   global_route -start_incremental
@@ -1068,6 +1176,41 @@ for {set round 1} {$round <= $rounds} {incr round} {
     error "eco: the routed change breaks $violations rules, see $work/drc.rpt"
   }
 }
+if {$hold_round} {
+  open_failing_paths
+  set states [net_states]
+  global_route -start_incremental
+  lock_others
+  repair_eco_hold
+  timing_view
+  release_moves "hold repair"
+  note_new_cells
+  detailed_placement
+  unlock_others
+  check_placement
+  set changes 0
+  dict for {name pins} [net_states] {
+    if {![dict exists $states $name] || [dict get $states $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set rerouted $name 1
+      incr changes
+    }
+  }
+  puts "eco: the round of hold repair changed $changes nets"
+  global_route -end_incremental
+  set violations [route_in_detail "after the round of hold repair"]
+  if {$violations > 0} {
+    error "eco: the routed change breaks $violations rules, see $work/drc.rpt"
+  }
+  extract_parasitics -for_timing
+  report_slack "after the round of hold repair"
+  report_worst_ends
+}
+
 # Close the last setup misses on extracted wires as the routing stage does,
 # in rounds that route, extract and undo a round that loses. Only the new
 # cells and the changed nets may change, and the rest stays locked. With the
