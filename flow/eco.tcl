@@ -619,7 +619,21 @@ if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
     set clock [$inst findITerm CLK]
     dict lappend leaf_flops [clock_gate_of $clock] $inst
   }
+  # A leaf is near a new register by its nearest register, or with
+  # ECO_CLOCK_LEAF_NEAREST=buffer by its buffer; ECO_CLOCK_LEAF_SINKS bounds
+  # the registers of a leaf, the release's and the new ones together.
+  set leaf_by [expr {[info exists ::env(ECO_CLOCK_LEAF_NEAREST)] ? $::env(ECO_CLOCK_LEAF_NEAREST) : "register"}]
+  set leaf_sinks [expr {[info exists ::env(ECO_CLOCK_LEAF_SINKS)] ? $::env(ECO_CLOCK_LEAF_SINKS) : Inf}]
+  proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
   set leaf_load {}
+  set release_sinks {}
   foreach inst $new_registers {
     set gate [clock_gate_of [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
@@ -629,6 +643,22 @@ if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
       set net [[$flop findITerm CLK] getNet]
       if {[dict exists $leaf_load [$net getId]] && [dict get $leaf_load [$net getId]] >= 8} {
         continue
+      }
+      if {![dict exists $release_sinks [$net getId]]} {
+        set count 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal] && ![dict exists $new_ids [[$iterm getInst] getId]]} {
+            incr count
+          }
+        }
+        dict set release_sinks [$net getId] $count
+      }
+      set load [expr {[dict exists $leaf_load [$net getId]] ? [dict get $leaf_load [$net getId]] : 0}]
+      if {[dict get $release_sinks [$net getId]] + $load >= $leaf_sinks} {
+        continue
+      }
+      if {$leaf_by eq "buffer"} {
+        set flop [leaf_driver $net]
       }
       lassign [$flop getLocation] flop_x flop_y
       set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
@@ -1238,6 +1268,93 @@ if {$setup < 0 && !$coupled} {
   }
   extract_parasitics -for_timing
   report_slack "after the routed repair"
+}
+
+# Size the clock leaves that took new registers for their routed wires.
+# Where a leaf's worst clock pin slew at SS on the extracted wires is over
+# the tree builder's aim (60 ps, its -max_slew), its buffer takes the next
+# size of the tree's buffers, as an SLVT cell, and is placed and routed
+# again with its nets. The placement estimate missed this: on release 1.2 it
+# gave leaf 4 62.1 ps at SS and 17 more, where leaf 4's routed wires gave
+# 76.4 ps at SS and 60.09 ps at TT, over the sign-off limit of 60 ps.
+proc leaf_slew {inst} {
+  set worst 0
+  set net [get_nets -of_objects [get_pins [$inst getName]/Y]]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+if {[info exists clock_swaps] && [dict size $clock_swaps] > 0} {
+  set leaf_aim [expr {[info exists ::env(ECO_CLOCK_LEAF_SLEW)] ? $::env(ECO_CLOCK_LEAF_SLEW) : 60}]
+  set leaf_sizes {BUFx6f BUFx8 BUFx12f}
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    extract_parasitics -for_timing
+    set upsize {}
+    dict for {name flag} $clock_swaps {
+      set inst [$block findInst $name]
+      set slew [leaf_slew $inst]
+      set size [lindex [split [[$inst getMaster] getName] _] 0]
+      set next [lindex $leaf_sizes [expr {[lsearch -exact $leaf_sizes $size] + 1}]]
+      puts [format "eco: clock leaf of %s (%s), worst clock pin slew at SS %.1f ps" $name $size $slew]
+      if {$slew > $leaf_aim && $next ne ""} {
+        lappend upsize $inst [$db findMaster ${next}_ASAP7_75t_SL]
+      }
+    }
+    if {[llength $upsize] == 0} {
+      break
+    }
+    set states [net_states]
+    global_route -start_incremental
+    foreach {inst master} $upsize {
+      puts "eco: clock leaf buffer [$inst getName] takes [$master getName]"
+      dict set new_ids [$inst getId] 1
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      foreach pin {A Y} {
+        set net [[$inst findITerm $pin] getNet]
+        $net setDoNotTouch 0
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        dict set rerouted [$net getName] 1
+      }
+    }
+    lock_others
+    detailed_placement
+    unlock_others
+    check_placement
+    foreach {inst master} $upsize {
+      $inst setDoNotTouch 1
+    }
+    set changes 0
+    dict for {name pins} [net_states] {
+      if {![dict exists $states $name] || [dict get $states $name] ne $pins} {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        dict set rerouted $name 1
+        incr changes
+      }
+    }
+    puts "eco: clock leaf sizing, pass $pass, changed $changes more nets"
+    global_route -end_incremental
+    set violations [route_in_detail "after clock leaf sizing, pass $pass"]
+    if {$violations > 0} {
+      error "eco: the routed change breaks $violations rules, see $work/drc.rpt"
+    }
+    extract_parasitics -for_timing
+    report_slack "after clock leaf sizing, pass $pass"
+    report_worst_ends
+  }
 }
 
 set antenna_nets [check_antennas -report_file $work/antenna.rpt]

@@ -162,14 +162,15 @@ min = 127.15
 max = 127.19
 
 # The ECO keeps release 1.1's ports, pin shapes and order, outline and clock
-# trees. The update's new registers are new sinks of its clock's tree, and
-# the leaf buffers that drive them are swapped for their SLVT twins.
+# trees. The update's new registers are new sinks of its clock's tree, the
+# leaf buffers that drive them are swapped for their SLVT twins, and five of
+# those are sized up for their routed wires.
 [frozen]
 start = "$release/final/scioto_bmc.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_update.coef_less_leak*", "u_update.leak_sum*", "u_update.step_held*", "u_update.restore*", "u_update.term_restore*",
   "clkbuf_leaf_4__07186_", "clkbuf_leaf_5__07186_", "clkbuf_leaf_7__07186_", "clkbuf_leaf_8__07186_", "clkbuf_leaf_9__07186_", "clkbuf_leaf_10__07186_", "clkbuf_leaf_11__07186_", "clkbuf_leaf_12__07186_", "clkbuf_leaf_13__07186_", "clkbuf_leaf_14__07186_", "clkbuf_leaf_15__07186_", "clkbuf_leaf_16__07186_", "clkbuf_leaf_17__07186_", "clkbuf_leaf_18__07186_"]
-reason = "release 1.2 changes only the pipelining of the coefficient update, adds its 104 registers and repairs the paths that miss under the coupling of neighbouring wires, as a timing ECO on release 1.1's routed layout; the 14 leaf buffers of the update clock that drive the new registers take their SLVT twins, of the same footprint, to keep the clock slew under its limit"
+reason = "release 1.2 changes only the pipelining of the coefficient update, adds its 104 registers and repairs the paths that miss under the coupling of neighbouring wires, as a timing ECO on release 1.1's routed layout; the 14 leaf buffers of the update clock that drive the new registers take their SLVT twins, of the same footprint, and the five of them whose routed leaves are over the tree builder's slew aim take larger SLVT buffers (four BUFx8, one BUFx12f) and are placed again beside where they stood, to keep the clock slew under its limit"
 
 # Bounds of the ECO plan. The copied cones hold about 5,000 cells and replace
 # release 1.1's 5,016, and repair may add two fifths more. Only the release's
