@@ -31,3 +31,19 @@ scioto_bmc_eco,setup_slack_ns,0.022254
 scioto_bmc_eco,synth_cells,40012
 scioto_bmc_eco,timed_endpoints,27820
 scioto_bmc_eco,wire_length_um,395971
+scioto_bmc_timing,bench_iteration_cycles,1313
+scioto_bmc_timing,bench_latency_cycles,6
+scioto_bmc_timing,bench_samples_per_cycle,8
+scioto_bmc_timing,cell_area_um2,7363.57
+scioto_bmc_timing,core_area_um2,25868.7
+scioto_bmc_timing,die_area_um2,26587.4
+scioto_bmc_timing,excepted_endpoints,260
+scioto_bmc_timing,exceptions,12
+scioto_bmc_timing,hold_slack_ns,0.011669
+scioto_bmc_timing,max_delays_ns,10.8888
+scioto_bmc_timing,period_ns,0.8888
+scioto_bmc_timing,power_mw,46.5863
+scioto_bmc_timing,setup_slack_ns,0.02098
+scioto_bmc_timing,synth_cells,41095
+scioto_bmc_timing,timed_endpoints,28236
+scioto_bmc_timing,wire_length_um,407041
