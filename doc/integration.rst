@@ -17,42 +17,58 @@ interface specification, and the arithmetic, the calibration sequence and
 the resets in the Scioto-BMC specification. These notes cover what you need
 at the chip level.
 
-Release 1.1
+Release 1.2
 -----------
 
-Integrate release 1.1. It differs from release 1.0 only in the coefficient
-update, which no longer drifts on a broadband input below 1.125 GHz (see
-Calibration in use below). It was made as a functional ECO on release 1.0's
-routed layout, and the sign-off configuration of release 1.1 holds its
-ports, pin shapes and order, outline and clock trees to release 1.0's, so the
-abstract, the port list, the register map and the reset values are
-unchanged. Its timing views, parasitics, netlist and GDS are its own: build
-them with ``make handoff-eco``, which writes the files listed below into
-``build/flow_eco/handoff`` and reads them back.
+Integrate release 1.2. It has release 1.1's function and differs from it
+only in the timing of the coefficient update, which closes most of release
+1.1's crosstalk risk (see Crosstalk under What was not checked). Release 1.1
+differs from release 1.0 only in the coefficient update, which no longer
+drifts on a broadband input below 1.125 GHz (see Calibration in use below).
+Both were made as ECOs on the routed layout before them, and their sign-off
+configurations hold the ports, pin shapes and order, outline and clock trees
+to release 1.0's but for the listed clock leaf buffers and new registers, so
+the abstract, the port list, the register map and the reset values are
+unchanged. The timing views, parasitics, netlist and GDS of each release are
+its own: build release 1.2's with ``make handoff-timing``, which writes the
+files listed below into ``build/flow_timing/handoff`` and reads them back
+(``make handoff-eco`` does the same for release 1.1 in
+``build/flow_eco/handoff``). Each ECO adds flip-flops to the scan chains,
+so the chains' lengths and polarities differ between releases (table
+below): generate the test patterns from the netlist of the release you
+integrate.
 
-The sections below give release 1.0's figures from run 09. Release 1.1's
-figures from run 13, its clean sign-off, differ as follows.
+The sections below give release 1.0's figures from run 09. Release 1.2's
+figures from run 17 and release 1.1's from run 13, their clean sign-offs,
+differ as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.2, run 17
      - Release 1.1, run 13
      - Release 1.0, run 09
    * - Setup at SS, hold at FF (functional)
+     - +21.0 ps, +11.7 ps
      - +22.3 ps, +12.1 ps
      - +22.3 ps, +12.1 ps
    * - Shift: setup at SS, hold at FF
+     - +4.64 ns, +11.7 ps
      - +4.64 ns, +12.1 ps
      - +4.64 ns, +12.1 ps
    * - Power on the workload (TT), static IR drop
+     - 46.59 mW; 1.25%
      - 46.28 mW; 1.18% on VDD, 1.10% on VSS
      - 46.26 mW; 1.17% on VDD, 1.09% on VSS
    * - Scan chains
+     - chains 0 to 5 of 830 flops, not inverting; chains 6 and 7 of 831,
+       inverting
      - chains 0 to 3, 5 and 6 of 817 flops, inverting; chains 4 and 7 of
        818, not inverting
      - chains 0 to 6 of 817 flops, inverting; chain 7 of 816, not inverting
    * - Router's coupling estimate, setup at SS and hold at FF
+     - -27.1 ps on 22 ends and +1.8 ps
      - -139.3 ps and +7.9 ps
      - -10.6 ps and +7.6 ps
 
@@ -598,6 +614,18 @@ command's help texts are the sources.
   release paths beside the new wires. These update paths run once an
   iteration in the UPDATE phase and the correction path does not depend on
   them within a cycle, but a late bit there writes a wrong coefficient.
+  Release 1.2 is made to close most of this: its update registers the
+  leak beside the bank, its ECO repairs every path that missed under the
+  coupling model, and the estimate of its final stage is -27.1 ps of setup
+  at SS on 22 ends and +1.8 ps of hold at FF (``make crosstalk-classes
+  FLOW=build/flow_timing``, run 17). The worst seven are the update's leak
+  sum, quotient and coefficient-less-leak registers from the calibration
+  control's term count (-27.1 ps); the rest are the update's restore and
+  limit registers (-10.0 ps), release 1.0's coefficient readback into the
+  register handshake (-9.8 ps), one correction register from ``next_coef``
+  (-8.2 ps) and nine sample and regressor paths (-4.9 ps at worst). The
+  update paths run once an iteration in the UPDATE phase, and a late bit
+  there writes a wrong coefficient.
   Include the block in your chip-level crosstalk analysis if you have one.
 - Clock-domain crossings are judged by structure only. Gray coding, pulse
   width, data stability, reconvergence, reset-domain crossings, scan paths

@@ -168,8 +168,18 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 0
      - 26,587
+   * - ``r17_timing_eco_release``, release 1.2: clean checkout of
+       ``72b1c1e``, release run
+     - 1.0, 1.1 and 1.2 SIGNOFF PASS with own scripts; release run of 1.2 SIGNOFF PASS
+     - +21.0 (1.2); -27.1 with coupling
+     - 0; -133.4 with coupling
+     - +11.7 (1.2); +1.8 with coupling
+     - 0
+     - 0
+     - 26,587
 
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
-``scioto_bmc`` and those of release 1.1's ECO layout of run 12 under
-``scioto_bmc_eco``. It is
+``scioto_bmc``, those of release 1.1's ECO layout of run 12 under
+``scioto_bmc_eco``, and those of release 1.2's layout of commit ``cf04f59``
+under ``scioto_bmc_timing`` (run 17). It is
 written by the sign-off command's ``--record`` option. Do not edit it by hand.
