@@ -170,7 +170,9 @@ The request crosses into ``clk_core`` and the acknowledge back into
 ``clk_reg`` through synchronizers of two flip-flops. Address, data and the
 direction stay in their port registers and are read by the other domain only
 while the handshake holds them stable. A read of a plain register takes about
-5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. Accesses that must wait
+5 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. From release 1.3 a
+COEF read takes one ``clk_core`` cycle more, which can show as one more
+``clk_reg`` cycle, and returns the same value as before. Accesses that must wait
 for the calibration control (below) take longer, but the core serves every
 request within 300 ``clk_core`` cycles of seeing it, once the core has left
 reset. The synchronizers add their own cycles on top.

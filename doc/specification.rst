@@ -541,22 +541,29 @@ its longest paths missed the router's coupling estimate by up to 139 ps:
    * - Stage
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - 1 (UPDATE count ``t``)
      - ``q[k]``, the rounded accumulator plus the leak
      - ``q[k]`` without the leak, and beside it ``c[t][k]`` less its leak
        and the sum of the term's eight leaks
+     - as release 1.2, with term ``t`` chosen by one-hot selects that were
+       registered at the edge before
    * - 2
      - ``S`` and the held ``q[k]``
      - ``S`` as the sum of the eight quotients and the leak sum, and the held
        difference ``c[t][k] - leak - q[k]``
+     - as release 1.2
    * - 3 (count ``t + 2``)
      - ``c'[k] = c[t][k] - (q[k] - f - bump)``, written to ``next_coef``
        only if the whole term fits
      - ``c'[k]`` = held difference ``+ f + bump``, one addition, written to
        ``next_coef`` at once
+     - ``c'[k]`` as in release 1.2, registered with its range check
    * - count ``t + 3``
      - nothing
      - a term that does not fit gets its old values back from the bank
+     - a term whose eight ``c'[k]`` all fit is written to ``next_coef``, and
+       its limit flag is loaded
 
 No intermediate value wraps in either release (the held difference lies
 within -33,264 to 33,263 and needs 17 bits), so ``c'`` and the limit flags
@@ -576,6 +583,53 @@ CONTROL write is accepted only in CAPTURE, CORRELATE or IDLE, so the copy
 equals STEP in every update, whatever the host writes while freeze is set
 or an update runs. Profile loads and register writes during UPDATE touch
 neither the bank nor STEP.
+
+Release 1.3 computes the same update again, and the bank takes it at the
+same edge. Its aim is the router's coupling estimate: in release 1.2 the
+count still chose the term in the stage that reads the accumulator and the
+bank, through a select tree that fans out to 1,088 multiplexer inputs, and
+the range check drove the put-back's select in the stage that wrote
+``next_coef``. Release 1.3 decodes each select from the count one cycle
+ahead and registers it as one-hot copies, eight beside the accumulator's
+multiplexers and eight beside the bank's, and a write select for each term.
+The read selects for count ``c`` are loaded at the edge that ends count
+``c - 1``. The update's clock runs only in LOAD, in UPDATE and during a core
+reset, so the last edge before every UPDATE ends either LOAD or the previous
+UPDATE's count 7, and each of those edges sets the read selects to term 0
+and clears the write selects. Count 0 therefore reads term 0, as in release
+1.2.
+
+Each candidate and its range check are registered at the edge that ends
+count ``t + 2``, and term ``t`` is written at the edge that ends count
+``t + 3`` only if all eight candidates fit. A held term is simply not
+written, so ``next_coef`` keeps the values that the bank holds. That equals
+release 1.2's put-back because ``next_coef`` equals the bank whenever UPDATE
+starts: only LOAD and UPDATE write ``next_coef``, each ends with the bank
+taking it, and a core reset, which clears the bank, is always followed by a
+LOAD that writes every row of ``next_coef``. The last term is written at
+count ``TERMS + 2`` (6 for ``TERMS = 4``), one edge before the bank takes
+``next_coef``, and the limit flags are loaded with the write and reach
+STATUS at the edge that replaces the bank, as before. A core reset clears the
+write selects, so a reset during UPDATE writes no candidate. Freeze, profile
+loads and register writes during UPDATE reach the update only through the
+count, the phase and STEP, exactly as in release 1.2.
+
+Register service
+~~~~~~~~~~~~~~~~
+
+The calibration control serves a command from the register handshake in the
+first cycle in which the handshake holds it, with these exceptions. A PROFILE or
+PROFILE_UPPER access is served one cycle after its memory access, a CONTROL
+write with the load that it starts, and from release 1.3 a COEF read one
+cycle later than a plain register. The COEF read returns the coefficient
+that the bank held in that first cycle, as in earlier releases, but a register holds the selected coefficient for one
+cycle, so that the bank's read multiplexer has a stage of its own ahead of
+the handshake's read data register. The extra core cycle (0.89 ns) lies within
+the five or so ``clk_reg`` cycles that the interface document's Handshake
+section gives for a read. A core reset in the cycle between
+the two discards the held value, and the command is served again after the
+reset, with the bank's reset value, as a command that meets a core reset in
+its first cycle always was.
 
 Freeze and profiles
 ~~~~~~~~~~~~~~~~~~~
