@@ -461,13 +461,25 @@ def main():
     new_ends = new.endpoints()
     say(f"{len(old.cells)} and {len(new.cells)} cells, {len(old_ends)} and {len(new_ends)} endpoint pins")
 
-    # Compare the cones of every endpoint
+    # Compare the cones of every endpoint. Registers that the patch removes
+    # must be listed as such, with a leading minus sign.
     old_owners = {owner for owner, _ in old_ends}
     new_owners = {owner for owner, _ in new_ends}
     removed = sorted(old_owners - new_owners)
+    removal_patterns = [pattern[1:] for pattern in read_patterns(args.registers) if pattern.startswith("-")] \
+        if args.registers else []
+    unlisted_removals = [owner for owner in removed if not any(matches(p, owner) for p in removal_patterns)]
+    if unlisted_removals:
+        fail(f"{len(unlisted_removals)} registers, macros or ports are gone from the new netlist, such as "
+             f"{unlisted_removals[0]}, and are not listed for removal")
+    for pattern in removal_patterns:
+        if not any(matches(pattern, owner) for owner in removed):
+            fail(f"pattern -{pattern} in {args.registers} matches no register that the new netlist drops")
+    for owner in removed:
+        if old_ends[next(key for key in old_ends if key[0] == owner)][0] != "register":
+            fail(f"{owner} is gone from the new netlist and is no register; the ECO removes registers only")
     if removed:
-        fail(f"{len(removed)} registers, macros or ports are gone from the new netlist, such as {removed[0]}; "
-             "the ECO adds and changes logic but removes nothing")
+        say(f"{len(removed)} registers are removed: {', '.join(removed)}")
     added = sorted(new_owners - old_owners)
     kinds = {owner: kind for (owner, _), (kind, _) in new_ends.items()}
     old_signatures = Signatures(old)
@@ -487,7 +499,7 @@ def main():
         return
 
     # Hold the list to the comparison
-    patterns = read_patterns(args.registers)
+    patterns = [pattern for pattern in read_patterns(args.registers) if not pattern.startswith("-")]
     listed = set()
     errors = []
     for pattern in patterns:
@@ -538,7 +550,7 @@ def main():
             print(f"eco_cones: FAIL, {error}")
         sys.exit(1)
 
-    write_cones(old, new, listed, added, new_ends, args)
+    write_cones(old, new, listed, added, new_ends, removed, args)
     say(f"done in {time.time() - started:.0f} s")
 
 
@@ -597,7 +609,7 @@ def new_kind(ends, owner):
     return next(kind for (o, _), (kind, _) in ends.items() if o == owner)
 
 
-def write_cones(old, new, listed, added, new_ends, args):
+def write_cones(old, new, listed, added, new_ends, removed, args):
     """Write the cells and nets of the listed registers' data cones"""
     endpoints = []
     for (owner, pin), (kind, net) in sorted(new_ends.items()):
@@ -675,6 +687,9 @@ def write_cones(old, new, listed, added, new_ends, args):
         for owner, name, master, clock, neighbours in added_registers:
             tcl.write(f"  {{{tcl_word(owner)} {tcl_word(name)} {master} {tcl_word(clock)} "
                       f"{{{' '.join(tcl_word(n) for n in neighbours)}}}}}\n")
+        tcl.write("}\n\nset eco_removed_registers {\n")
+        for owner in removed:
+            tcl.write(f"  {tcl_word(owner)}\n")
         tcl.write("}\n")
 
     kinds = {}
