@@ -6,6 +6,9 @@ set work $::env(XTALK_CLASSES_WORK)
 set python $::env(XTALK_CLASSES_PYTHON)
 set sides {setup slow max hold fast min}
 
+# Ends below these slacks with coupling are also reported by cause, in ps
+set margins {setup 10 hold 5}
+
 proc progress {message} {
   puts "crosstalk-classes: $message"
 }
@@ -23,6 +26,39 @@ proc pin_object {name} {
     return [get_ports $name]
   }
   return $pin
+}
+
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB\d|CKINV)} $master]
+}
+
+# Count the loads that a net reaches through buffers and inverters, by master
+proc tree_leaves {net} {
+  global leaves_of
+  if {[info exists leaves_of($net)]} {
+    return $leaves_of($net)
+  }
+  set leaves_of($net) {}
+  set leaves {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set master [pin_master $pin]
+    if {[is_repeater $master]} {
+      set output [get_pins -of_objects [$pin instance] -filter "direction == output"]
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne ""} {
+        foreach {leaf count} [tree_leaves $next] {
+          dict incr leaves $leaf $count
+        }
+      }
+    } else {
+      dict incr leaves $master
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+    dict incr leaves port
+  }
+  set leaves_of($net) $leaves
+  return $leaves
 }
 
 proc write_lines {file header lines} {
@@ -94,36 +130,50 @@ extract_parasitics -for_timing
 report_slack "final with coupling"
 progress "timed $flow_dir/final/$design.odb with coupling"
 
-# List the ends that miss on each side
+# List the ends that miss on each side, and those within the margin
 set end_lines {}
+set near_lines {}
 set side_lines {}
+set margin_lines {}
 foreach {side corner delay} $sides {
   set scene [sta::find_scene $corner]
   set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $delay]]
   set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $delay]]
+  set margin [dict get $margins $side]
   set limit 1000000
-  set found [find_timing_paths -path_delay $delay -scene $corner -slack_max 0 \
+  set found [find_timing_paths -path_delay $delay -scene $corner -slack_max $margin \
     -group_path_count $limit -endpoint_path_count 1]
   if {[llength $found] >= $limit} {
     error "$side: $limit or more ends, the list may be cut short"
   }
   set count 0
+  set near 0
   foreach path_end $found {
     set slack [get_property $path_end slack]
-    if {$slack >= 0} {
+    if {$slack >= $margin} {
       continue
     }
     set end [get_property $path_end endpoint]
     set start [get_property $path_end startpoint]
-    lappend end_lines [join [list $side $corner [get_full_name $end] [pin_master $end] \
+    set line [join [list $side $corner [get_full_name $end] [pin_master $end] \
       [get_full_name $start] [pin_master $start] [format %.3f $slack]] \t]
-    incr count
+    if {$slack < 0} {
+      lappend end_lines $line
+      incr count
+    } else {
+      lappend near_lines $line
+      incr near
+    }
   }
   lappend side_lines [join [list $side $corner $count [format %.3f $worst] [format %.3f $total]] \t]
+  lappend margin_lines [join [list $side $corner $margin $near] \t]
   progress "$side $corner: $count ends miss with coupling"
+  progress "$side $corner: $near ends within $margin ps with coupling"
 }
 write_lines $work/ends.tsv "side\tcorner\tend\tend_master\tstart\tstart_master\tslack_ps" $end_lines
 write_lines $work/sides.tsv "side\tcorner\tends\tworst_ps\ttotal_ps" $side_lines
+write_lines $work/near.tsv "side\tcorner\tend\tend_master\tstart\tstart_master\tslack_ps" $near_lines
+write_lines $work/margins.tsv "side\tcorner\tmargin_ps\tends" $margin_lines
 
 # Keep the router's own list of setup misses for comparison
 report_failing_paths -format tsv -bits -scene slow -file $work/failing_setup.tsv
@@ -159,10 +209,34 @@ foreach pick $picks {
 write_lines $work/picks.tsv "path\tside\tcorner\tend" $pick_lines
 progress "reported $index worst paths with coupling"
 
+# Report the worst path to every end that misses or is within the margin
+file mkdir $work/rows
+set row 0
+set row_lines {}
+set row_points {}
+set row_nets {}
+foreach line [concat $end_lines $near_lines] {
+  incr row
+  lassign [split $line \t] side corner end
+  set delay [dict get {setup max hold min} $side]
+  set report [path_report -path_delay $delay -scene $corner -to [pin_object $end]]
+  set channel [open $work/rows/$row.coupled.rpt w]
+  puts $channel $report
+  close $channel
+  lassign [path_points $report] points nets
+  dict set row_points $row [list $delay $corner $points]
+  foreach net $nets {
+    dict set row_nets $net 1
+  }
+  lappend row_lines [join [list $row $side $corner $end] \t]
+}
+write_lines $work/rows.tsv "row\tside\tcorner\tend" $row_lines
+progress "reported $row paths of ends that miss or are within the margin"
+
 # Time again without coupling
 time_without_coupling
 set plain_lines {}
-foreach line $end_lines {
+foreach line [concat $end_lines $near_lines] {
   lassign [split $line \t] side corner end
   set delay [dict get {setup max hold min} $side]
   set found [find_timing_paths -path_delay $delay -scene $corner -to [pin_object $end]]
@@ -179,8 +253,33 @@ dict for {index path} $path_points {
   puts $channel $report
   close $channel
 }
-progress "timed [llength $plain_lines] ends and [dict size $path_points] paths without coupling"
+dict for {row path} $row_points {
+  lassign $path delay corner points
+  set report [path_report -path_delay $delay -scene $corner {*}[path_through $points]]
+  set channel [open $work/rows/$row.plain.rpt w]
+  puts $channel $report
+  close $channel
+}
+progress "timed [llength $plain_lines] ends, [dict size $path_points] paths and [dict size $row_points] rows without coupling"
 
+# Count the loads of the row nets, and what they reach through buffers and inverters
+set net_lines {}
+foreach net [dict keys $row_nets] {
+  set object [get_nets $net]
+  set loads [llength [get_pins -quiet -of_objects $object -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $object -filter "direction == output"]]
+  set leaves [tree_leaves $object]
+  set total 0
+  foreach {master count} $leaves {
+    incr total $count
+  }
+  set masters [lsort -stride 2 -index 1 -integer -decreasing $leaves]
+  lappend net_lines [join [list $net $loads $total [join $masters " "]] \t]
+}
+write_lines $work/nets.tsv "net\tloads\tleaves\tleaf_masters" $net_lines
+progress "counted the loads of [llength $net_lines] row nets"
+
+set path_nets [dict merge $path_nets $row_nets]
 if {[dict size $path_nets] == 0} {
   progress "no worst paths, so no wires to measure"
   exit
