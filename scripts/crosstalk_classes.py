@@ -6,10 +6,28 @@ import csv
 import math
 import re
 import sys
+import traceback
 from pathlib import Path
 
 SIDES = ("setup", "hold")
 SRAM_PREFIX = "fakeram"
+
+# Cause rule of an end, applied to its worst path: the loads that make a net
+# wide, the cells after it that make a read, the length of a long net, and the
+# aggressors' share, delay ratio and least cost of a net that its neighbours slow
+WIDE_LEAVES = 32
+READ_CELLS = 2
+LONG_NET_UM = 15.0
+NEIGHBOUR_SHARE = 0.4
+NEIGHBOUR_RATIO = 0.5
+NEIGHBOUR_MIN_PS = 5.0
+REPEATER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
+CAUSES = {
+    "select": "select or decode in the same stage as the wide read",
+    "neighbours": "the wire's neighbours",
+    "placement": "placement of the cone",
+    "levels": "too many levels for the stage",
+}
 
 
 class Failure(Exception):
@@ -68,7 +86,8 @@ def read_table(path, columns):
 # ---------------------------------------------------------------------------
 # Ends and classes
 
-def read_ends(path):
+def read_ends(path, margins=None):
+    """Ends that miss, or with margins by side, ends that meet within them"""
     ends = []
     for line_number, row in read_table(path, ("side", "corner", "end", "end_master",
                                               "start", "start_master", "slack_ps")):
@@ -78,8 +97,10 @@ def read_ends(path):
         if not all(row[key] for key in ("corner", "end", "end_master", "start", "start_master")):
             raise Failure(f"{where}: unparsed line, an empty field")
         slack = number(row["slack_ps"], where)
-        if slack >= 0:
+        if margins is None and slack >= 0:
             raise Failure(f"{where}: slack {slack} ps is no miss")
+        if margins is not None and not 0 <= slack < margins[row["side"]]:
+            raise Failure(f"{where}: slack {slack} ps is not within the {row['side']} margin")
         ends.append({
             "side": row["side"],
             "corner": row["corner"],
@@ -344,6 +365,228 @@ def pins(arguments):
 
 
 # ---------------------------------------------------------------------------
+# Causes of the ends that miss or are within the margin
+
+def read_margins(work):
+    margins, counts = {}, {}
+    path = work / "margins.tsv"
+    for line_number, row in read_table(path, ("side", "corner", "margin_ps", "ends")):
+        where = f"{path}:{line_number}"
+        if row["side"] not in SIDES or not row["ends"].isdigit():
+            raise Failure(f"{where}: unparsed line")
+        margins[row["side"]] = number(row["margin_ps"], where)
+        counts[row["side"]] = int(row["ends"])
+    for side in SIDES:
+        if side not in margins:
+            raise Failure(f"no margin of side {side}")
+    return margins, counts
+
+
+def read_nets(path):
+    nets = {}
+    for line_number, row in read_table(path, ("net", "loads", "leaves", "leaf_masters")):
+        where = f"{path}:{line_number}"
+        if not row["net"] or not row["loads"].isdigit() or not row["leaves"].isdigit():
+            raise Failure(f"{where}: unparsed line")
+        if row["net"] in nets:
+            raise Failure(f"{where}: net {row['net']} listed twice")
+        nets[row["net"]] = {"loads": int(row["loads"]), "leaves": int(row["leaves"])}
+    return nets
+
+
+def drivers_of(stages, side):
+    """Each driver with its own delay on the path and what coupling costs it, and the cost at the end pin"""
+    sign = 1 if side == "setup" else -1
+    last = len(stages) - 1
+    drivers = []
+    for index, stage in enumerate(stages[:-1]):
+        following = stages[index + 1]
+        wire = following["wire"] if following["wire"] is not None and index + 1 < last else (0.0, 0.0)
+        cell = stage["cell"] or (0.0, 0.0)
+        own = cell[0] + wire[0]
+        drivers.append({**stage, "own": own, "cost": sign * (cell[1] + wire[1] - own)})
+    end_wire = stages[-1]["wire"] or (0.0, 0.0)
+    return drivers, sign * (end_wire[1] - end_wire[0])
+
+
+def cause_of(drivers, nets, lengths, couplings, pin_nets, where):
+    """Share the coupling cost of a path out among the causes, and take the largest"""
+    for driver in drivers:
+        net = driver["net"]
+        if net is None:
+            raise Failure(f"{where}: driver {driver['instance']} has no net")
+        if net not in nets:
+            raise Failure(f"{where}: no load count of net {net}")
+        if net not in lengths:
+            raise Failure(f"{where}: no routed length of net {net}")
+        if net not in couplings:
+            raise Failure(f"{where}: net {net} is not in the extraction")
+        aggressors = aggressors_of(couplings[net], pin_nets, f"{where} net {net}")
+        coupling = sum(value for _, value in aggressors)
+        largest = sum(value for _, value in aggressors[:3])
+        driver["aggressors"] = aggressors[:3]
+        driver["share"] = largest / coupling if coupling > 0 else 0.0
+        driver["leaves"] = nets[net]["leaves"]
+        driver["length"], driver["layers"] = lengths[net]
+        driver["cap"] = couplings[net]["total"]
+
+    # Find the first wide net that a read follows, and where the path leaves its tree
+    select_end = 0
+    for index, driver in enumerate(drivers):
+        if driver["leaves"] < WIDE_LEAVES:
+            continue
+        after = index + 1
+        while after < len(drivers) and REPEATER.match(drivers[after]["master"]):
+            after += 1
+        read = {later["instance"] for later in drivers[after:] if not REPEATER.match(later["master"])}
+        if len(read) >= READ_CELLS:
+            select_end = after
+            break
+
+    parts = dict.fromkeys(CAUSES, 0.0)
+    for index, driver in enumerate(drivers):
+        if index < select_end:
+            part = "select"
+        elif driver["cost"] >= max(NEIGHBOUR_MIN_PS, NEIGHBOUR_RATIO * driver["own"]) \
+                and driver["share"] >= NEIGHBOUR_SHARE:
+            part = "neighbours"
+        elif driver["length"] >= LONG_NET_UM and driver["leaves"] < WIDE_LEAVES:
+            part = "placement"
+        else:
+            part = "levels"
+        driver["part"] = part
+        parts[part] += driver["cost"]
+
+    # Ties go to the cause listed first
+    cause = max(CAUSES, key=lambda key: parts[key])
+    return cause, parts
+
+
+def end_rows(work, ends, near, plain, numbers, nets, lengths, couplings, pin_nets):
+    listed = ends + near
+    expected = [(str(index), end["side"], end["end"]) for index, end in enumerate(listed, start=1)]
+    reported = [(row["row"], row["side"], row["end"])
+                for _, row in read_table(work / "rows.tsv", ("row", "side", "corner", "end"))]
+    if reported != expected:
+        raise Failure("the reported rows are not the ends that miss and those within the margin")
+
+    rows = []
+    for (index, side, _), end in zip(expected, listed):
+        where = f"row {index}"
+        key = (side, end["end"])
+        if key not in plain:
+            raise Failure(f"{side} {end['end']}: no slack without coupling")
+        coupled, coupled_slack = parse_path(work / "rows" / f"{index}.coupled.rpt")
+        without, plain_slack = parse_path(work / "rows" / f"{index}.plain.rpt")
+        if abs(coupled_slack - end["slack"]) > 0.05:
+            raise Failure(f"{where}: slack {coupled_slack} ps in the report, {end['slack']} ps listed")
+        if plain_slack < plain[key] - 0.05:
+            raise Failure(f"{where}: {plain_slack} ps without coupling is below the end's {plain[key]} ps")
+        drivers, end_pin = drivers_of(stages_of(coupled, without, where), side)
+        cause, parts = cause_of(drivers, nets, lengths, couplings, pin_nets, where)
+        cells = {driver["instance"] for driver in drivers[1:]}
+        buffers = {driver["instance"] for driver in drivers[1:] if REPEATER.match(driver["master"])}
+        shown = sorted(drivers, key=lambda driver: (-driver["length"], driver["net"]))[:3]
+        shown += [driver for driver in drivers if driver["part"] == "neighbours" and driver not in shown]
+        rows.append({
+            **end, "row": index, "plain": plain[key], "path_plain": plain_slack,
+            "costs": plain_slack - coupled_slack, "end_pin": end_pin, "cells": len(cells),
+            "buffers": len(buffers), "class": numbers[(side, end["end_group"], end["start_group"])],
+            "cause": cause, "parts": parts, "nets": shown,
+        })
+    return rows
+
+
+def cause_lines(rows, margins, near_classes, first_class):
+    lines = ["", "Ends by cause", ""]
+    lines += [
+        f"Every end that misses, and every end that meets by less than the margin (setup {margins['setup']:g} ps,",
+        f"hold {margins['hold']:g} ps, with coupling), is given with the cause of its worst path with coupling.",
+        "What coupling costs an end is the slack of its path without coupling less that with it: the",
+        "delay that coupling adds to a setup path, or takes from a hold path. It costs a driver the",
+        "delay of its cell and of its net's wire on the path with coupling less that without it (the",
+        "reverse for hold). Each driver's cost goes to one part:",
+        "  select      every driver from the start until the path leaves the buffers and inverters behind",
+        f"              the first net that reaches {WIDE_LEAVES} or more loads through buffers and inverters,",
+        f"              where the path then passes {READ_CELLS} or more cells other than buffers and inverters",
+        f"  neighbours  a cost of at least {NEIGHBOUR_MIN_PS:g} ps and {NEIGHBOUR_RATIO:.0%} of the driver's own delay,",
+        f"              on a net whose three largest aggressors hold {NEIGHBOUR_SHARE:.0%} or more of its coupling",
+        f"  placement   a net of {LONG_NET_UM:g} um or more that reaches fewer than {WIDE_LEAVES} loads",
+        "  levels      any other driver",
+        "The cause is the part with the largest cost, ties going to the one listed first:",
+    ]
+    lines += [f"  {key:<10}  {text}" for key, text in CAUSES.items()]
+    lines += [
+        "The wire into the end pin is left out of the parts, because the model adds delay there on",
+        "every end whatever its net, and is given on its own. Without coupling is the end's own worst",
+        "slack without coupling. Cells are those between the start and the end, buffers and inverters",
+        "among them. Nets are the three longest on the path and any that counts to the neighbours.",
+        "",
+    ]
+    summary = []
+    for key, text in CAUSES.items():
+        members = [row for row in rows if row["cause"] == key]
+        if members:
+            summary.append((text, sum(row["slack"] < 0 for row in members), sum(row["slack"] >= 0 for row in members),
+                            f"{min(row['slack'] for row in members):.1f}"))
+    lines += table(summary, ("cause", "ends that miss", "within the margin", "worst slack ps"))
+    if not summary:
+        lines.append("(no end misses or is within the margin)")
+
+    if near_classes:
+        lines += ["", "Classes within the margin", ""]
+        rows_of_classes = []
+        for number, ((side, end_group, start_group), members) in enumerate(near_classes, start=first_class):
+            rows_of_classes.append((number, side, len(members), f"{members[0]['slack']:.1f}", end_group, start_group))
+        lines += table(rows_of_classes, ("class", "side", "ends", "worst slack ps", "end group", "start group"))
+
+    for key, text in CAUSES.items():
+        members = sorted((row for row in rows if row["cause"] == key),
+                         key=lambda row: (SIDES.index(row["side"]), row["slack"], row["end"]))
+        if not members:
+            continue
+        lines += ["", f"Cause: {text}", ""]
+        lines += table([(
+            row["row"], row["side"], f"{row['slack']:.1f}", f"{row['plain']:.1f}", f"{row['costs']:.1f}",
+            f"{row['end_pin']:.1f}", f"{row['cells']} ({row['buffers']})", row["class"],
+            " / ".join(f"{row['parts'][part]:.1f}" for part in CAUSES), row["end"], row["start"],
+        ) for row in members], (
+            "row", "side", "slack ps", "without coupling ps", "coupling costs ps", "end pin ps", "cells (buffers)",
+            "class", "select / neighbours / placement / levels ps", "end", "start",
+        ))
+        lines.append("")
+        lines += table([(
+            row["row"], driver["net"], f"{driver['length']:.2f}",
+            " ".join(f"{layer} {value:.2f}" for layer, value in driver["layers"].items()) or "none",
+            f"{driver['cap']:.2f}", f"{driver['cost']:.1f}", driver["part"],
+            ", ".join(f"{name} {value:.3f}" for name, value in driver["aggressors"]) or "none",
+        ) for row in members for driver in row["nets"]], (
+            "row", "net", "length um", "by layer um", "cap fF", "coupling ps", "part", "aggressors fF",
+        ))
+    return lines
+
+
+def write_end_rows(path, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
+        writer.writerow(("row", "side", "corner", "slack_ps", "plain_slack_ps", "path_plain_slack_ps",
+                         "coupling_cost_ps", "end_pin_ps", "cells", "buffers", "class", "end_group", "start_group",
+                         "end", "start", "cause", *(f"{part}_ps" for part in CAUSES), "nets"))
+        for row in rows:
+            nets = "; ".join(
+                f"{driver['net']} {driver['length']:.2f} um ("
+                + " ".join(f"{layer} {value:.2f}" for layer, value in driver["layers"].items())
+                + f"), {driver['cost']:.1f} ps {driver['part']}, aggressors "
+                + (", ".join(f"{name} {value:.3f} fF" for name, value in driver["aggressors"]) or "none")
+                for driver in row["nets"])
+            writer.writerow((row["row"], row["side"], row["corner"], f"{row['slack']:.1f}", f"{row['plain']:.1f}",
+                             f"{row['path_plain']:.1f}", f"{row['costs']:.1f}", f"{row['end_pin']:.1f}",
+                             row["cells"], row["buffers"], row["class"], row["end_group"], row["start_group"],
+                             row["end"], row["start"], CAUSES[row["cause"]],
+                             *(f"{row['parts'][part]:.1f}" for part in CAUSES), nets))
+
+
+# ---------------------------------------------------------------------------
 # Report
 
 def check_sides(ends, sides, failing, plain):
@@ -408,7 +651,16 @@ def read_inputs(work):
     picks = []
     for line_number, row in read_table(work / "picks.tsv", ("path", "side", "corner", "end")):
         picks.append((row["path"], row["side"], row["end"]))
-    return ends, sides, failing, plain, picks
+
+    margins, counts = read_margins(work)
+    near = read_ends(work / "near.tsv", margins)
+    for side in SIDES:
+        listed = sum(end["side"] == side for end in near)
+        if listed != counts[side]:
+            raise Failure(f"{side}: {counts[side]} ends counted within the margin, {listed} listed")
+    if {(end["side"], end["end"]) for end in near} & {(end["side"], end["end"]) for end in ends}:
+        raise Failure("an end is listed both as a miss and within the margin")
+    return ends, sides, failing, plain, picks, near, margins
 
 
 def format_pair(pair, digits=1):
@@ -426,7 +678,7 @@ def table(rows, header):
 
 def report(arguments):
     work = Path(arguments.work)
-    ends, sides, failing, plain, picks = read_inputs(work)
+    ends, sides, failing, plain, picks, near, margins = read_inputs(work)
     check_sides(ends, sides, failing, plain)
     classes = classes_of(ends)
     progress(f"read {len(ends)} ends in {len(classes)} classes")
@@ -436,14 +688,15 @@ def report(arguments):
     if picks != expected:
         raise Failure("the reported worst paths are not those of the classes")
 
-    lengths, couplings, pin_nets = {}, {}, {}
-    if classes:
+    lengths, couplings, pin_nets, nets = {}, {}, {}, {}
+    if classes or near:
         lengths = read_wire_lengths(work / "wire_length.txt")
         couplings = read_couplings(work / "path_nets.spef")
         for line_number, row in read_table(work / "pin_nets.tsv", ("pin", "net")):
             if not row["pin"] or not row["net"]:
                 raise Failure(f"{work / 'pin_nets.tsv'}:{line_number}: unparsed line, an empty field")
             pin_nets[row["pin"]] = row["net"]
+        nets = read_nets(work / "nets.tsv")
 
     paths = []
     for (index, side, end), (key, members) in zip(picks, classes):
@@ -466,6 +719,12 @@ def report(arguments):
             stage["aggressors"] = aggressors_of(couplings[net], pin_nets, f"path {index} net {net}")[:3]
         paths.append((key, members, stages, plain_slack))
     progress(f"read {len(paths)} worst paths, {len(lengths)} nets")
+
+    numbers = {key: number for number, (key, _) in enumerate(classes, start=1)}
+    near_classes = [(key, members) for key, members in classes_of(near) if key not in numbers]
+    numbers.update({key: number for number, (key, _) in enumerate(near_classes, start=len(classes) + 1)})
+    end_list = end_rows(work, ends, near, plain, numbers, nets, lengths, couplings, pin_nets)
+    progress(f"read {len(end_list)} paths of ends that miss or are within the margin")
 
     lines = [f"Crosstalk classes of {arguments.flow}/final", ""]
     lines += [
@@ -521,6 +780,8 @@ def report(arguments):
             ))
         lines += table(rows, ("net", "length um", "by layer um", "cap fF", "aggressors fF"))
 
+    lines += cause_lines(end_list, margins, near_classes, len(classes) + 1)
+
     lines += ["", "Summary", ""]
     missing = 0
     for side in SIDES:
@@ -540,7 +801,13 @@ def report(arguments):
             worst = members[0]
             writer.writerow((side, worst["corner"], end_group, start_group, len(members),
                              f"{worst['slack']:.1f}", f"{worst['plain']:.1f}", worst["end"], worst["start"]))
+    write_end_rows(arguments.ends_tsv, end_list)
     progress(f"wrote {arguments.rpt} and {arguments.tsv}")
+    progress(f"wrote {arguments.ends_tsv}")
+    for key, text in CAUSES.items():
+        members = [row for row in end_list if row["cause"] == key]
+        progress(f"{text}: {sum(row['slack'] < 0 for row in members)} ends miss, "
+                 f"{sum(row['slack'] >= 0 for row in members)} within the margin")
     for line in lines[-3:]:
         print(line)
     return 0 if missing == 0 else 1
@@ -558,6 +825,7 @@ def main():
     reporter.add_argument("--flow", required=True)
     reporter.add_argument("--rpt", required=True)
     reporter.add_argument("--tsv", required=True)
+    reporter.add_argument("--ends-tsv", required=True)
     arguments = parser.parse_args()
     try:
         if arguments.command == "pick":
@@ -569,6 +837,11 @@ def main():
         return report(arguments)
     except Failure as failure:
         print(f"crosstalk-classes: FAIL, {failure}", file=sys.stdout if arguments.command == "report" else sys.stderr)
+        return 2
+    except Exception as error:
+        traceback.print_exc()
+        print(f"crosstalk-classes: FAIL, the script stopped on {type(error).__name__}: {error}",
+              file=sys.stdout if arguments.command == "report" else sys.stderr)
         return 2
 
 
