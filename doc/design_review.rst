@@ -12,7 +12,10 @@ Release 1.2's timing change to the update (``eco/timing.patch``) and release
 who had no part in either, and added cases 25 and 26. The later change of
 that patch, which puts a held term's old values back one cycle after its
 candidates, was reviewed again by a reviewer who had no part in it, and
-added case 27. Each row gives the
+added case 27. Release 1.3's timing change to the update and the COEF read
+(``eco/timing13.patch``) was reviewed apart from its design against the
+specification, the interface document and release 1.2's RTL, and added cases
+28 to 30. Each row gives the
 failing case as found, the fix that the specification now carries, and the
 test or run that covers it. Runs are named as in the testbench's test plan and
 the flow's run records.
@@ -257,6 +260,51 @@ the flow's run records.
        profile load, with a coverage bin for each.
      - ``make update-sequences``; ``make update-sequences-broken`` (the
        put-back flag loaded only in UPDATE)
+   * - 28
+     - The Update section says of release 1.3 that a core reset clears the
+       write selects, so that a reset during UPDATE writes no candidate. The
+       selects are cleared only at the reset's first edge, and that edge
+       still uses the select loaded one edge before. A reset whose first edge
+       falls on count ``t + 3`` therefore writes term ``t`` into
+       ``next_coef`` if the term fits (term 0's candidates at count 3 in a
+       directed simulation of the unit). The section also says that the
+       limit flags are loaded with the write, but a held term's flag is
+       loaded at that edge with nothing written.
+     - minor
+     - The Update section now says that a core reset whose first edge falls
+       on count ``t + 3`` can write term ``t``, that the LOAD that always
+       follows rewrites every row of ``next_coef``, and that each term's
+       flag is loaded at count ``t + 3`` whether or not the term is written.
+       No RTL change.
+     - ``make update-sequences`` (a term that fits at a reset's first edge
+       at each count 3 to ``TERMS + 2``, each followed by the reset's LOAD
+       and a bank check)
+   * - 29
+     - The update sequence test ran only ``TERMS = 4``, and core resets in
+       LOAD of 1 and 8 cycles. Release 1.3's selects are ``TERMS`` bits wide
+       and its last write falls on count ``TERMS + 2``, so ``TERMS = 3`` was
+       not simulated, and a unit whose read selects are not loaded in LOAD
+       fails only after a one-cycle reset at count 0 to 2 of UPDATE.
+     - minor
+     - The test runs releases 1.1, 1.2 and 1.3 at ``TERMS`` 4 and 3, with
+       core resets of 1, 2, 3 and 8 cycles in each cycle of LOAD, and its
+       broken run adds three faults of release 1.3.
+     - ``make update-sequences``; ``make update-sequences-broken`` (read
+       selects not loaded in LOAD, a held term written, the write select one
+       cycle early)
+   * - 30
+     - No test placed a COEF read on the cycles around a bank load or a core
+       reset, where release 1.3's read register and its pending flag differ
+       from release 1.2's read in the cycle of the request.
+     - minor
+     - The COEF read test aims reads at each cycle around the end of UPDATE
+       and of LOAD and around core resets of 1 to 8 cycles. It checks the
+       value against the bank and against the loaded profile or the reset
+       value, the delay of at most one core cycle and the single acknowledge,
+       on releases 1.2 and 1.3 at ``TERMS`` 4 and 3.
+     - ``make -f tools/coef_read.mk coef-read``; ``coef-read-broken`` (read
+       served in the request's cycle, pending read kept through a core
+       reset, no sign extension)
 
 The same review worked these cases through without finding a fault:
 accumulators at plus and minus (2^23 - 1), STEP 0 to 15, coefficients at
@@ -320,3 +368,47 @@ outside the repository. An equivalence check of release 1.1's RTL against a
 synthesized release 1.2 netlist gave no answer after 25 minutes, so the
 equality of the two releases rests on simulation and on the cases above, not
 on a proof.
+
+The review of release 1.3 worked these cases through without finding a
+fault in the RTL:
+
+- Each select at every count. The read selects for count ``c`` are loaded at
+  the edge that ends count ``c - 1``, and the update's clock runs only in
+  LOAD, UPDATE and a core reset. Every LOAD edge, UPDATE's count 7 and every
+  reset edge after the first set the read selects to term 0 and clear the
+  write selects, so count 0 of UPDATE reads term 0 after any history. A
+  reset's first edge may load a later read select, and the next edge, in the
+  reset or at count 0 of LOAD, sets it back before any UPDATE.
+- ``TERMS`` 4, 3 and 2. The two-bit term number covers every term, the last
+  read select is loaded at count ``TERMS - 2`` and the last write falls on
+  count ``TERMS + 2``, one edge before the bank takes ``next_coef``.
+- The claim that ``next_coef`` equals the bank whenever UPDATE starts, which
+  lets a held term go unwritten. Only LOAD and UPDATE write ``next_coef``,
+  each ends with the bank taking it, and every core reset is followed by a
+  LOAD that writes all of its rows.
+- Freeze, profile loads and register writes and reads during UPDATE, which
+  reach the update only through the phase, the count, STEP and the profile
+  memory's read data, and the last only at LOAD's counts 1 to 8.
+- COEF reads. The register takes the coefficient in the first cycle in which
+  the core holds the request, which is the value that release 1.2 returns
+  for the same cycle, and the acknowledge follows one core cycle later. A
+  core reset in that cycle clears the pending read, and the read is served
+  again with the bank's reset value. A register reset drops the request,
+  and the pending flag clears itself in the next cycle, before a new request
+  can reach the core. A COEF write is still served at once, and term 3
+  reads zero at ``TERMS = 3``.
+- The four-state reset check (``make reset-xcheck`` on release 1.3's RTL,
+  ``TERMS`` 4 and 3) passed. The new registers have no reset and are
+  loaded on every edge of their clocks, and the COEF read register reaches
+  ``reg_rdata`` only through a served read.
+
+On release 1.3's RTL, ``make update-sequences`` passed at ``TERMS`` 4 and 3
+(seed 1), and seeds 2 and 3 and ``TERMS = 2`` passed by hand. The COEF read
+test passed at ``TERMS`` 4 and 3. The sign-off bench check, with release
+1.1's patched testbench, passed all 12 of its runs. A copy of release 1.3's
+unit whose write select is also loaded in a core reset, and one whose read
+selects follow the count outside UPDATE, pass the update sequence test,
+because nothing that the specification fixes can tell them from the unit.
+No lockstep simulation of the whole block against release 1.2, no formal
+proof and no equivalence check of release 1.3 were part of this review, and
+its netlists, scan chains and timing were not reviewed.

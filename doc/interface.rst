@@ -323,7 +323,8 @@ PROFILE accesses. The table gives the outcome of every combination.
        several coefficients can mix two iterations unless FREEZE is set
    * - STATUS, ITERATION, CONTROL, COEF read
      - any phase, CLEAR and LOAD included
-     - served at once
+     - served without waiting for the phase (a COEF read one ``clk_core``
+       cycle later than the others from release 1.3)
 
 Resets in a transfer
 ~~~~~~~~~~~~~~~~~~~~

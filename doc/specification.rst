@@ -608,9 +608,13 @@ starts: only LOAD and UPDATE write ``next_coef``, each ends with the bank
 taking it, and a core reset, which clears the bank, is always followed by a
 LOAD that writes every row of ``next_coef``. The last term is written at
 count ``TERMS + 2`` (6 for ``TERMS = 4``), one edge before the bank takes
-``next_coef``, and the limit flags are loaded with the write and reach
-STATUS at the edge that replaces the bank, as before. A core reset clears the
-write selects, so a reset during UPDATE writes no candidate. Freeze, profile
+``next_coef``. Each term's limit flag is loaded at the edge that ends count
+``t + 3``, whether or not the term is written, and the flags reach STATUS
+at the edge that replaces the bank, as before. A core reset clears the write
+selects at its first edge, but that edge still writes the term whose select
+was loaded at the edge before, if it fits. This is harmless, because the
+LOAD that follows every core reset writes every row of ``next_coef``
+before the bank takes it. Freeze, profile
 loads and register writes during UPDATE reach the update only through the
 count, the phase and STEP, exactly as in release 1.2.
 

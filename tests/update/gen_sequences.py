@@ -189,6 +189,7 @@ class Stream:
             self.note_coef(value)
         if reset_at >= 0:
             self.cover[f"reset in LOAD at count {reset_at}"] += 1
+            self.cover["LOAD reset of one cycle" if reset_length == 1 else "LOAD reset of several cycles"] += 1
             self.after_reset()
         else:
             self.bank = [list(term) for term in bank]
@@ -263,14 +264,17 @@ class Stream:
         if reset_at >= 0:
             self.cover[f"reset in UPDATE at count {reset_at}"] += 1
             self.cover["reset of one cycle" if reset_length == 1 else "reset of several cycles"] += 1
-            # At the reset's first edge the unit writes term count - 2, and
-            # release 1.2 puts term count - 3 back
+            # At the reset's first edge releases 1.1 and 1.2 write term
+            # count - 2, release 1.2 puts term count - 3 back, and release
+            # 1.3 writes term count - 3 if it fits
             applied, restored = reset_at - 2, reset_at - 3
             if 0 <= applied < TERMS and limits[applied]:
                 self.cover[f"held term written at a reset's first edge, count {reset_at}"] += 1
                 self.held_pending = "one cycle" if reset_length == 1 else "several cycles"
             if 0 <= restored < TERMS and limits[restored]:
                 self.cover[f"held term put back at a reset's first edge, count {reset_at}"] += 1
+            if 0 <= restored < TERMS and not limits[restored]:
+                self.cover[f"term taken at a reset's first edge, count {reset_at}"] += 1
             self.after_reset()
         else:
             for t in range(TERMS):
@@ -388,7 +392,7 @@ def build(seed, total):
             for _ in range(2):
                 stream.update(random_accumulators_all(rng, stream.step))
     for count in range(LOAD_CYCLES):
-        for length in (1, 8):
+        for length in (1, 2, 3, 8):
             stream.load(random_bank(rng), rng.randrange(16), reset_at=count, reset_length=length)
             stream.update(random_accumulators_all(rng, stream.step))
     for length in (1, 2, 8):
@@ -439,25 +443,28 @@ def random_accumulators_all(rng, step):
     return [random_accumulators(rng, step) for _ in range(TERMS)]
 
 
-REQUIRED = (
-    [f"STEP {s}" for s in range(16)]
-    + [f"ITERATION {n}" for n in range(9)] + ["ITERATION 65535", "ITERATION other"]
-    + [f"first phase {p}, remainder {r}" for p in range(LANES) for r in range(LANES)]
-    + [f"accumulator {v}" for v in (ACC_MAX, -ACC_MAX, ACC_MIN)]
-    + ["rounding tie, odd quotient", "rounding tie, even quotient"]
-    + ["coefficient -512", "coefficient 511", "leak tie, odd floor", "leak tie, even floor"]
-    + ["term held", "term taken", "taken with a phase at 511", "taken with a phase at -512",
-       "held with one side at 512", "held with one side at -513"]
-    + [f"reset in UPDATE at count {c}" for c in range(UPDATE_CYCLES)]
-    + [f"reset in LOAD at count {c}" for c in range(LOAD_CYCLES)]
-    + ["reset between phases", "reset of one cycle", "reset of several cycles"]
-    + [f"term {t} held, UPDATE finished" for t in range(TERMS)]
-    + [f"held term written at a reset's first edge, count {c}" for c in range(2, TERMS + 2)]
-    + [f"held term put back at a reset's first edge, count {c}" for c in range(3, TERMS + 3)]
-    + ["load right after a core reset in UPDATE", "load right after a reset with a held term pending, one cycle",
-       "load right after a reset with a held term pending, several cycles"]
-    + ["load", "load with a new STEP", "load between updates", "bank from the previous update"]
-)
+def required():
+    return (
+        [f"STEP {s}" for s in range(16)]
+        + [f"ITERATION {n}" for n in range(9)] + ["ITERATION 65535", "ITERATION other"]
+        + [f"first phase {p}, remainder {r}" for p in range(LANES) for r in range(LANES)]
+        + [f"accumulator {v}" for v in (ACC_MAX, -ACC_MAX, ACC_MIN)]
+        + ["rounding tie, odd quotient", "rounding tie, even quotient"]
+        + ["coefficient -512", "coefficient 511", "leak tie, odd floor", "leak tie, even floor"]
+        + ["term held", "term taken", "taken with a phase at 511", "taken with a phase at -512",
+           "held with one side at 512", "held with one side at -513"]
+        + [f"reset in UPDATE at count {c}" for c in range(UPDATE_CYCLES)]
+        + [f"reset in LOAD at count {c}" for c in range(LOAD_CYCLES)]
+        + ["reset between phases", "reset of one cycle", "reset of several cycles"]
+        + [f"term {t} held, UPDATE finished" for t in range(TERMS)]
+        + [f"held term written at a reset's first edge, count {c}" for c in range(2, TERMS + 2)]
+        + [f"held term put back at a reset's first edge, count {c}" for c in range(3, TERMS + 3)]
+        + [f"term taken at a reset's first edge, count {c}" for c in range(3, TERMS + 3)]
+        + ["LOAD reset of one cycle", "LOAD reset of several cycles"]
+        + ["load right after a core reset in UPDATE", "load right after a reset with a held term pending, one cycle",
+           "load right after a reset with a held term pending, several cycles"]
+        + ["load", "load with a new STEP", "load between updates", "bank from the previous update"]
+    )
 
 
 def main():
@@ -465,21 +472,25 @@ def main():
     parser.add_argument("--out", required=True, help="folder for sequences.txt and summary.txt")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sequences", type=int, default=SEQUENCES, help="updates to write")
+    parser.add_argument("--terms", type=int, default=model.DESIGN_TERMS, choices=(2, 3, 4))
     args = parser.parse_args()
 
-    print(f"gen_sequences: building {args.sequences} update sequences, seed {args.seed}")
+    global TERMS
+    TERMS = args.terms
+    print(f"gen_sequences: building {args.sequences} update sequences, TERMS {TERMS}, seed {args.seed}")
     stream = build(args.seed, args.sequences)
 
-    missing = [name for name in REQUIRED if stream.cover[name] == 0]
+    bins = required()
+    missing = [name for name in bins if stream.cover[name] == 0]
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "sequences.txt", "w") as handle:
-        handle.write(f"# Generated by tests/update/gen_sequences.py, seed {args.seed}\n")
+        handle.write(f"# Generated by tests/update/gen_sequences.py, TERMS {TERMS}, seed {args.seed}\n")
         handle.write(f"terms {TERMS} updates {stream.updates}\n")
         handle.write("\n".join(stream.lines) + "\n")
         handle.write(f"end {stream.updates}\n")
     with open(out / "summary.txt", "w") as handle:
-        handle.write(f"# Generated by tests/update/gen_sequences.py, seed {args.seed}\n")
+        handle.write(f"# Generated by tests/update/gen_sequences.py, TERMS {TERMS}, seed {args.seed}\n")
         handle.write(f"updates {stream.updates}\n")
         for name in sorted(stream.cover):
             handle.write(f"{stream.cover[name]:8d}  {name}\n")
@@ -492,7 +503,7 @@ def main():
         for name in missing:
             print(f"gen_sequences: ERROR no sequence covers '{name}'")
         return 1
-    print(f"gen_sequences: all {len(REQUIRED)} coverage bins hit, see {out / 'summary.txt'}")
+    print(f"gen_sequences: all {len(bins)} coverage bins hit, see {out / 'summary.txt'}")
     return 0
 
 

@@ -2,9 +2,10 @@
 
 `timescale 1ns/1ps
 
-module update_sequences_tb;
+module update_sequences_tb #(
+  parameter int TERMS = 4
+);
 
-  localparam int TERMS = 4;
   localparam real PERIOD = 0.8888;
   localparam int LOAD_CYCLES = 10;
   localparam int UPDATE_CYCLES = 8;
@@ -276,7 +277,7 @@ module update_sequences_tb;
       $display("update_sequences: FAIL, %s does not start with the header for TERMS = %0d", path, TERMS);
       $fatal(1);
     end
-    $display("update_sequences: %0d update sequences from %s", file_updates, path);
+    $display("update_sequences: %0d update sequences from %s, TERMS %0d", file_updates, path, TERMS);
     line_number = 2;
 
     // Power up in reset, then clear and load profile 0
