@@ -384,53 +384,56 @@ proc sweepable {inst} {
 }
 set removed {}
 set gone {}
-set queue {}
-foreach net $old_nets {
-  lappend queue [list [$net getId] $net]
-}
-set old_items $queue
-while {[llength $queue]} {
-  set queue [lassign $queue item]
-  lassign $item id net
-  if {[dict exists $gone $id] || [loads $net] > 0} {
-    continue
+proc sweep_back {nets} {
+  set queue {}
+  foreach net $nets {
+    lappend queue [list [$net getId] $net]
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![sweepable $driver]} {
-    continue
-  }
-  set inputs {}
-  set outputs {}
-  foreach iterm [$driver getITerms] {
-    set other [$iterm getNet]
-    if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item id net
+    if {[dict exists $::gone $id] || [loads $net] > 0} {
       continue
     }
-    if {[$iterm isOutputSignal]} {
-      lappend outputs $other
-    } else {
-      lappend inputs $other
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-  }
-  lappend removed [list [$driver getName] [[$driver getMaster] getName]]
-  odb::dbInst_destroy $driver
-  foreach other $outputs {
-    if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
-      dict unset touched [$other getId]
-      dict set gone [$other getId] 1
-      odb::dbNet_destroy $other
+    if {$driver eq "" || ![sweepable $driver]} {
+      continue
     }
-  }
-  foreach other $inputs {
-    touch $other
-    lappend queue [list [$other getId] $other]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $other
+      } else {
+        lappend inputs $other
+      }
+    }
+    lappend ::removed [list [$driver getName] [[$driver getMaster] getName]]
+    odb::dbInst_destroy $driver
+    foreach other $outputs {
+      if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+        dict unset ::touched [$other getId]
+        dict set ::gone [$other getId] 1
+        odb::dbNet_destroy $other
+      }
+    }
+    foreach other $inputs {
+      touch $other
+      lappend queue [list [$other getId] $other]
+    }
   }
 }
+set old_items [lmap net $old_nets {list [$net getId] $net}]
+sweep_back $old_nets
 
 # Drop the nets left with no pin
 foreach item $old_items {
@@ -440,6 +443,106 @@ foreach item $old_items {
     dict set gone $id 1
     odb::dbNet_destroy $net
   }
+}
+
+# Take a flop off its chain, joining the flop before it to the one after
+# it, and remove the buffers that are left driving nothing on the old link
+proc take_off_chain {inst} {
+  set input [$inst findITerm SI]
+  set chain_net [$input getNet]
+  set sinks [scan_sinks [[$inst findITerm QN] getNet]]
+  if {[llength $sinks] != 1} {
+    error "eco: [$inst getName] has [llength $sinks] scan loads"
+  }
+  set sink [lindex $sinks 0]
+  if {$sink eq "out"} {
+    error "eco: [$inst getName] ends a chain, and stays on it"
+  }
+  set old [$sink getNet]
+  $inst setDoNotTouch 0
+  [[$inst findITerm QN] getNet] setDoNotTouch 0
+  [$sink getInst] setDoNotTouch 0
+  $old setDoNotTouch 0
+  $chain_net setDoNotTouch 0
+  $sink disconnect
+  $sink connect $chain_net
+  [$sink getInst] setDoNotTouch 1
+  $input disconnect
+  touch $chain_net
+  touch $old
+  while {[loads $old] == 0} {
+    set driver ""
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    $driver setDoNotTouch 0
+    $next setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    dict unset ::touched [$old getId]
+    odb::dbNet_destroy $old
+    set old $next
+  }
+}
+
+# Put a flop on a chain just ahead of another
+proc put_ahead {inst flop} {
+  set input [$flop findITerm SI]
+  set net [$input getNet]
+  $flop setDoNotTouch 0
+  $net setDoNotTouch 0
+  $input disconnect
+  [$inst findITerm SI] connect $net
+  $input connect [[$inst findITerm QN] getNet]
+  $flop setDoNotTouch 1
+  touch $net
+  touch [[$inst findITerm QN] getNet]
+}
+
+
+# Take the registers that the patch removes off their chains, once the old
+# cones no longer read them, and sweep their own cones
+foreach owner $eco_removed_registers {
+  if {![dict exists $registers $owner]} {
+    error "eco: register $owner is not in the release"
+  }
+  set inst [dict get $registers $owner]
+  if {[dict exists $copies $owner]} {
+    error "eco: register $owner to be removed has copies"
+  }
+  set output [[$inst findITerm QN] getNet]
+  set scan_loads [llength [scan_sinks $output]]
+  if {[loads $output] != $scan_loads} {
+    error "eco: register $owner to be removed still drives [expr {[loads $output] - $scan_loads}] logic loads"
+  }
+  $inst setDoNotTouch 0
+  take_off_chain $inst
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    touch $net
+    if {$net ne $output && [$net getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {SE SI}} {
+      lappend inputs $net
+    }
+  }
+  lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    dict unset touched [$output getId]
+    dict set gone [$output getId] 1
+    odb::dbNet_destroy $output
+  }
+  dict unset registers $owner
+  sweep_back $inputs
+  puts "eco: register $owner removed"
 }
 
 set cells_copied [llength $added]
@@ -715,65 +818,6 @@ write_db $work/placed.odb
 # was built
 set stitch_mode [expr {[info exists ::env(ECO_STITCH)] ? $::env(ECO_STITCH) : "shortest"}]
 if {$stitch_mode eq "near"} {
-  # Take a flop off its chain, joining the flop before it to the one after
-  # it, and remove the buffers that are left driving nothing on the old link
-  proc take_off_chain {inst} {
-    set input [$inst findITerm SI]
-    set chain_net [$input getNet]
-    set sinks [scan_sinks [[$inst findITerm QN] getNet]]
-    if {[llength $sinks] != 1} {
-      error "eco: [$inst getName] has [llength $sinks] scan loads"
-    }
-    set sink [lindex $sinks 0]
-    if {$sink eq "out"} {
-      error "eco: [$inst getName] ends a chain, and stays on it"
-    }
-    set old [$sink getNet]
-    $inst setDoNotTouch 0
-    [[$inst findITerm QN] getNet] setDoNotTouch 0
-    [$sink getInst] setDoNotTouch 0
-    $old setDoNotTouch 0
-    $chain_net setDoNotTouch 0
-    $sink disconnect
-    $sink connect $chain_net
-    [$sink getInst] setDoNotTouch 1
-    $input disconnect
-    touch $chain_net
-    touch $old
-    while {[loads $old] == 0} {
-      set driver ""
-      foreach iterm [$old getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-        break
-      }
-      set next [[$driver findITerm A] getNet]
-      $driver setDoNotTouch 0
-      $next setDoNotTouch 0
-      odb::dbInst_destroy $driver
-      dict unset ::touched [$old getId]
-      odb::dbNet_destroy $old
-      set old $next
-    }
-  }
-
-  # Put a flop on a chain just ahead of another
-  proc put_ahead {inst flop} {
-    set input [$flop findITerm SI]
-    set net [$input getNet]
-    $flop setDoNotTouch 0
-    $net setDoNotTouch 0
-    $input disconnect
-    [$inst findITerm SI] connect $net
-    $input connect [[$inst findITerm QN] getNet]
-    $flop setDoNotTouch 1
-    touch $net
-    touch [[$inst findITerm QN] getNet]
-  }
-
   # Take the listed registers of the release off their chains, so that they
   # go back on beside their logic with the new ones
   set restitch {}
@@ -988,10 +1032,11 @@ set opened {}
 proc open_failing_paths {} {
   set count 0
   foreach side {max min} {
+    set margin [expr {$side eq "max" ? $::setup_margin : $::hold_open_margin}]
     foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 5000 \
-        -endpoint_path_count 1 -slack_max 0] {
+        -endpoint_path_count 1 -slack_max $margin] {
       set points [get_property $path points]
-      if {[get_property [get_property [lindex $points 0] pin] is_port]} {
+      if {[get_property [get_property [lindex $points 0] pin] is_port] && !$::open_ports} {
         continue
       }
       foreach point $points {
@@ -1004,7 +1049,7 @@ proc open_failing_paths {} {
           continue
         }
         set master [[$inst getMaster] getName]
-        if {![regexp {^(SDFH|DFF|ICG|DLL|DHL|TAPCELL)} $master]} {
+        if {![regexp {^(SDFH|DFF|ICG|DLL|DHL|TAPCELL)} $master] || ($::open_registers && [string match SDFH* $master])} {
           $inst setDoNotTouch 0
           dict set ::new_ids [$inst getId] 1
           dict set ::opened [$inst getName] 1
@@ -1020,6 +1065,27 @@ proc open_failing_paths {} {
     }
   }
   puts "eco: $count cells of the release opened on paths that miss, [dict size $::opened] in all"
+}
+
+# Margins under the coupling estimate. ECO_SETUP_MARGIN and
+# ECO_HOLD_OPEN_MARGIN (ps, 0 unless given) open the release's paths whose
+# slack lies below them, and setup repair aims at the first. ECO_OPEN_PORTS
+# opens the paths from input ports too, in the routed rounds only, where the
+# wires are extracted: at global routes the coupling estimate of hold put
+# buffers on them that the routed wires did not need.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_open_margin [expr {[info exists ::env(ECO_HOLD_OPEN_MARGIN)] ? $::env(ECO_HOLD_OPEN_MARGIN) : 0}]
+set open_ports 0
+
+# ECO_OPEN_REGISTERS opens the release's scan flops on those paths as well,
+# so that repair may size a register whose own output drives a long wire
+set open_registers [expr {[info exists ::env(ECO_OPEN_REGISTERS)] && $::env(ECO_OPEN_REGISTERS)}]
+proc repair_setup {} {
+  if {$::setup_margin > 0} {
+    repair_timing -setup -setup_margin $::setup_margin
+  } else {
+    repair_timing -setup
+  }
 }
 
 # List the worst ends of each side
@@ -1085,7 +1151,7 @@ lock_others
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_setup
 release_moves "repair"
 note_new_cells
 detailed_placement
@@ -1140,6 +1206,7 @@ write_db $work/routed.odb
 # on release 1.2 a second round lost 6 to 23 ps. Since that takes the
 # round's hold repair back too, a round of hold repair alone follows.
 set previous -Inf
+set open_ports [expr {[info exists ::env(ECO_OPEN_PORTS)] && $::env(ECO_OPEN_PORTS)}]
 set rounds [expr {$coupled ? 6 : 3}]
 set last [expr {$coupled ? $rounds + 1 : $rounds}]
 set trial_open 0
@@ -1163,7 +1230,7 @@ for {set round 1} {$round <= $last} {incr round} {
     }
     keep_eco_round
   }
-  if {$round > $rounds || ($round > 1 && ($setup >= 0 || $setup <= $previous + 1))} {
+  if {$round > $rounds || ($round > 1 && ($setup >= $setup_margin || $setup <= $previous + 1))} {
     break
   }
   set previous $setup
@@ -1179,7 +1246,7 @@ for {set round 1} {$round <= $last} {incr round} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup
+  repair_setup
   repair_eco_hold
   timing_view
   release_moves "repair"
@@ -1206,14 +1273,15 @@ for {set round 1} {$round <= $last} {incr round} {
     error "eco: the routed change breaks $violations rules, see $work/drc.rpt"
   }
 }
-if {$hold_round} {
+proc hold_repair_round {label moves} {
+  global block rerouted work
   open_failing_paths
   set states [net_states]
   global_route -start_incremental
   lock_others
   repair_eco_hold
   timing_view
-  release_moves "hold repair"
+  release_moves $moves
   note_new_cells
   detailed_placement
   unlock_others
@@ -1230,15 +1298,18 @@ if {$hold_round} {
       incr changes
     }
   }
-  puts "eco: the round of hold repair changed $changes nets"
+  puts "eco: $label changed $changes nets"
   global_route -end_incremental
-  set violations [route_in_detail "after the round of hold repair"]
+  set violations [route_in_detail "after $label"]
   if {$violations > 0} {
     error "eco: the routed change breaks $violations rules, see $work/drc.rpt"
   }
   extract_parasitics -for_timing
-  report_slack "after the round of hold repair"
+  report_slack "after $label"
   report_worst_ends
+}
+if {$hold_round} {
+  hold_repair_round "the round of hold repair" "hold repair"
 }
 
 # Close the last setup misses on extracted wires as the routing stage does,
@@ -1354,6 +1425,21 @@ if {[info exists clock_swaps] && [dict size $clock_swaps] > 0} {
     extract_parasitics -for_timing
     report_slack "after clock leaf sizing, pass $pass"
     report_worst_ends
+  }
+}
+
+# Repair hold once more where the clock leaf sizing moved the clock arrivals
+# and left the coupling estimate of hold below its margin
+if {$hold_open_margin > 0} {
+  extract_parasitics -for_timing
+  time_with_coupling
+  set hold [lindex [worst_slacks] 11]
+  time_plain
+  puts [format "eco: fast hold worst slack with coupling %.1f ps after the clock leaves" $hold]
+  if {$hold < $hold_open_margin} {
+    time_with_coupling
+    hold_repair_round "the last round of hold repair" "the last hold repair"
+    time_plain
   }
 }
 
