@@ -25,6 +25,25 @@ eco-timing-rtl:
 eco-timing-synth:
 	$(MAKE) --no-print-directory eco-synth $(TIMING_ECO)
 
+# Release 1.3, the second timing ECO, on release 1.2's final database
+TIMING13_FLOW := build/flow_timing13
+# Paths within 10 ps of setup and 5 ps of hold under the coupling estimate
+# are opened for repair, those from the ADC and register inputs included in
+# the routed rounds, and setup repair aims at the same 10 ps
+TIMING13_OPTIONS ?= ECO_CLOCK_LEAVES=1 ECO_STITCH=near ECO_COUPLED=1 ECO_SETUP_MARGIN=10 ECO_HOLD_OPEN_MARGIN=5 \
+  ECO_OPEN_PORTS=1
+TIMING13_ECO := ECO_FLOW=$(TIMING13_FLOW) ECO_DIR=build/eco_timing13 ECO_RELEASE=$(TIMING_FLOW) \
+  ECO_PATCH="eco/rtl.patch eco/timing.patch eco/timing13.patch" ECO_REGISTERS=eco/timing13_registers.txt \
+  SYNTH_SCRIPT=tools/synth_timing.tcl ECO_PREFIX=eco13_ ECO_LABEL="release 1.2" ECO_OPTIONS="$(TIMING13_OPTIONS)"
+
+.PHONY: eco-timing13 eco-timing13-rtl eco-timing13-synth
+eco-timing13: eco-timing
+	$(MAKE) --no-print-directory eco $(TIMING13_ECO)
+eco-timing13-rtl:
+	$(MAKE) --no-print-directory eco-rtl $(TIMING13_ECO)
+eco-timing13-synth:
+	$(MAKE) --no-print-directory eco-synth $(TIMING13_ECO)
+
 .PHONY: eco-rtl eco-synth eco eco-registers-broken
 
 ifneq ($(abspath $(FLOW)),$(abspath $(ECO_FLOW)))
@@ -100,7 +119,7 @@ ECO_CONES = $(PINNED) $(PYTHON) scripts/eco_cones.py --old $(abspath $(ECO_RELEA
 eco-registers-broken: $(ECO_FLOW)/synth/$(DESIGN).v
 	rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN)
 	last=$$(grep -v '^\s*#' $(ECO_REGISTERS) | grep . | tail -1); \
-	grep -vxF "$$last" $(ECO_REGISTERS) > $(ECO_BROKEN)/short.txt; \
+	grep -vxF -e "$$last" $(ECO_REGISTERS) > $(ECO_BROKEN)/short.txt; \
 	echo "eco-registers-broken: without $$last"
 	{ cat $(ECO_REGISTERS); echo 'u_update.no_such_register*'; } > $(ECO_BROKEN)/extra.txt
 	for list in short extra; do \
