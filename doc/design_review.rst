@@ -305,6 +305,21 @@ the flow's run records.
      - ``make -f tools/coef_read.mk coef-read``; ``coef-read-broken`` (read
        served in the request's cycle, pending read kept through a core
        reset, no sign extension)
+   * - 31
+     - Release 1.3 served a COEF read one cycle after taking it, but a core
+       reset in that cycle cleared the pending read, so the read was served
+       again after the reset and returned the cleared bank, where releases
+       1.1 and 1.2 return the value of the cycle in which the read reached
+       the core. The lockstep simulation of release 1.1 against release 1.3
+       found 457 mismatches in 307 COEF reads in 20 million cycles.
+     - serious
+     - The pending COEF read is not cleared by a core reset and is
+       acknowledged in the next cycle even within a reset, with the value
+       taken (the specification's Register service section).
+     - ``make lockstep``; ``make coef-read``, whose requests that reach the
+       core outside a reset must be served within one cycle, and
+       ``make coef-read-broken`` (a core reset that holds off the
+       acknowledge of a read already taken)
 
 The same review worked these cases through without finding a fault:
 accumulators at plus and minus (2^23 - 1), STEP 0 to 15, coefficients at
@@ -353,21 +368,28 @@ loads, and both pass.
 The second review worked a held term at each of the four term positions,
 core resets whose first edge falls on each UPDATE count, LOAD and CONTROL
 writes right after a reset, freeze, write-back and register reads through
-without a fault. A formal proof without a depth bound, outside the
-repository, showed release 1.2's update unit equal to a copy that writes
-``term_fits ? candidate : coef`` at once, as release 1.1 does, from any
-internal state and with resets of any length, and failed on four wrong
-versions of the put-back. A proof against release 1.1's own unit gave no
-answer in 40 minutes, because their arithmetic differs. A lockstep
-simulation of the whole block, release 1.1 against release 1.2, for 25.9
-million cycles (12,663 updates, 4,217 core resets) found no difference
-outside the repository. Besides that test, the review
-ran a lockstep simulation of the whole block, release 1.1 against release
-1.2, for 12 million cycles (7,205 updates, TERMS 4 and 3) with no difference,
-outside the repository. An equivalence check of release 1.1's RTL against a
-synthesized release 1.2 netlist gave no answer after 25 minutes, so the
-equality of the two releases rests on simulation and on the cases above, not
-on a proof.
+without a fault. ``make proof`` (``tests/proof``) proves release 1.2's update
+unit equal to a copy of it that writes ``term_fits ? candidate : coef`` at
+once, as release 1.1 does. The proof is a 12-step k-induction without a depth
+bound, from any internal state and with core resets of any length. It
+compares the bank after every bank load, the limit flags at the end of
+UPDATE and the rows that write-back reads, and it passed in 171 s. The same
+target proves release 1.3's update unit against the same copy, with lemmas
+that equate the two units stage by stage, in 804 s. ``make proof-broken``
+found a counterexample for each of four wrong versions of the put-back. A
+proof against release 1.1's own unit (``make proof-release-1.1``) gave no
+answer within its 40 minutes, because the two units compute the step in
+different stages. ``make lockstep`` (``tests/lockstep``) ran the whole block
+of release 1.1 beside release 1.2, and beside release 1.3, for 20 million
+core cycles each (seed 1). Each run held 11,948 updates, 1,399 of them with a
+held term, 3,578 profile loads, about 93,130 register accesses and 2,120 core
+resets, and found no difference in any output cycle or transfer, but for 5
+COEF reads of release 1.3 acknowledged one ``clk_reg`` edge later. An
+equivalence check of release 1.1's RTL against a synthesized release 1.2
+netlist gave no answer after 25 minutes. The equality of the releases
+therefore rests on simulation, on the cases above and on proofs against a
+reference with release 1.2's arithmetic, not on a proof against release 1.1
+itself.
 
 The review of release 1.3 worked these cases through without finding a
 fault in the RTL:

@@ -630,10 +630,12 @@ that the bank held in that first cycle, as in earlier releases, but a register h
 cycle, so that the bank's read multiplexer has a stage of its own ahead of
 the handshake's read data register. The extra core cycle (0.89 ns) lies within
 the five or so ``clk_reg`` cycles that the interface document's Handshake
-section gives for a read. A core reset in the cycle between
-the two discards the held value, and the command is served again after the
-reset, with the bank's reset value, as a command that meets a core reset in
-its first cycle always was.
+section gives for a read. A COEF read is taken in the
+first cycle only outside a core reset, and once taken it is acknowledged in
+the next cycle even if a core reset starts there, with the value taken. A
+read therefore returns exactly what releases 1.1 and 1.2 return, and a
+command that meets a core reset in its first cycle is served after the reset,
+as before.
 
 Freeze and profiles
 ~~~~~~~~~~~~~~~~~~~

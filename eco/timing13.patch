@@ -28,7 +28,7 @@ Scioto-BMC release 1.3: registered term selects, the range check a cycle ahead o
  
    // Decode the phase
    assign capture_active = (phase == CAPTURE);
-@@ -102,14 +105,19 @@
+@@ -102,14 +105,23 @@
    assign memory_free = (phase == IDLE || phase == CAPTURE || phase == CORRELATE || phase == UPDATE);
    assign port_access = command_valid && needs_memory && !profile_pending && memory_free;
  
@@ -43,31 +43,20 @@ Scioto-BMC release 1.3: registered term selects, the range check a cycle ahead o
    assign bank_load = load_done || update_done;
  
 -  // Acknowledge a profile change with the load, a memory access one cycle after its read
-+  // Acknowledge a profile change with the load, a memory access or a COEF
-+  // read one cycle after its read
-   assign service_done = !core_reset && command_valid
+-  assign service_done = !core_reset && command_valid
 -                        && ((control_pending && load_done) || profile_pending || immediate);
-+                        && ((control_pending && load_done) || profile_pending || coef_pending || immediate);
++  // Acknowledge a profile change with the load, a memory access one cycle
++  // after its read, and a COEF read one cycle after it was taken. A COEF read
++  // taken just before a core reset is acknowledged in the reset's first
++  // cycle, with the value taken, as release 1.2 acknowledged it a cycle
++  // earlier.
++  assign service_done = command_valid
++                        && ((!core_reset && ((control_pending && load_done) || profile_pending || immediate))
++                            || coef_pending);
  
    // Sequence the phases
    always_ff @(posedge clk_core) begin
-@@ -206,6 +214,7 @@
-     if (core_reset) begin
-       control_pending <= 1'b0;
-       profile_pending <= 1'b0;
-+      coef_pending <= 1'b0;
-     end else begin
-       if (accept_control) begin
-         control_pending <= 1'b1;
-@@ -214,6 +223,7 @@
-       end
- 
-       profile_pending <= port_access;
-+      coef_pending <= command_valid && coef_read && !coef_pending;
-     end
-   end
- 
-@@ -250,18 +260,22 @@
+@@ -250,18 +262,23 @@
      end
    end
  
@@ -88,12 +77,13 @@ Scioto-BMC release 1.3: registered term selects, the range check a cycle ahead o
  
 +  always_ff @(posedge clk_core) begin
 +    coef_held <= coef_word;
++    coef_pending <= !core_reset && command_valid && coef_read && !coef_pending;
 +  end
 +
    // Select the read data
    assign read_row = 40'(profile_read_data);
  
-@@ -281,7 +295,7 @@
+@@ -281,7 +298,7 @@
        end else if (is_profile_high) begin
          service_rdata[9:0] = (TERMS == 4) ? profile_high : 10'd0;
        end else if (is_coef) begin

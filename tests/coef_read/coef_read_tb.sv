@@ -161,6 +161,7 @@ module coef_read_tb #(
   int                   last_reset = 0;
   bit                   command_open = 1'b0;
   int                   command_start = 0;
+  bit                   start_in_reset = 1'b0;
   int                   served_start = 0;
   int                   served_cycle = 0;
   int                   served_count = 0;
@@ -202,8 +203,10 @@ module coef_read_tb #(
     return bank;
   endfunction
 
-  // Check one service against the bank in the cycles from the request (or
-  // the end of the last core reset) to the acknowledge
+  // Check one service against the bank in the cycles from the request to the
+  // acknowledge, or from the end of the last core reset for a request that
+  // reached the core during that reset. A request that reached it outside a
+  // reset is served within one cycle, even if a reset starts meanwhile.
   task automatic check_service(input int served);
     int first;
     int latency;
@@ -211,7 +214,11 @@ module coef_read_tb #(
     bit model_known;
     bit model_match;
     logic [31:0] value;
-    first = (command_start > last_reset) ? command_start : last_reset + 1;
+    if (!start_in_reset) begin
+      first = command_start;
+    end else begin
+      first = last_reset + 1;
+    end
     latency = served - first;
     served_start = first;
     served_cycle = served;
@@ -282,6 +289,7 @@ module coef_read_tb #(
     if (command_valid && !command_open) begin
       command_open = 1'b1;
       command_start = cycle_number;
+      start_in_reset = core_reset;
     end
     if (command_valid && service_done) begin
       check_service(cycle_number);
