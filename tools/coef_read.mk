@@ -82,10 +82,10 @@ COEF_READ_FAULTS := at_once reset sign
 COEF_READ_FAULT_EDIT_at_once = s/ && !coef_read;$$/;/
 COEF_READ_FAULT_TEXT_at_once = a COEF read is acknowledged in the cycle of its request
 
-# The pending read survives a core reset, so a read whose acknowledge a
-# one-cycle reset holds off returns the coefficient from before the reset
-COEF_READ_FAULT_EDIT_reset = $$_ = "" if /^\s*coef_pending <= 1.b0;/
-COEF_READ_FAULT_TEXT_reset = the pending COEF read is not cleared by a core reset
+# A core reset holds off the acknowledge of a COEF read already taken, so
+# the read is taken again after the reset and returns the cleared bank
+COEF_READ_FAULT_EDIT_reset = s/\|\| coef_pending\);/|| (coef_pending \&\& !core_reset));/
+COEF_READ_FAULT_TEXT_reset = a core reset holds off the acknowledge of a COEF read already taken
 
 # The coefficient is not sign-extended
 COEF_READ_FAULT_EDIT_sign = s/\{\{22\{coef_held\[9\]\}\}, coef_held\}/{22\x27d0, coef_held}/
