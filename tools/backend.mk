@@ -59,7 +59,7 @@ signoff-quick: $(FLOW)/final/$(DESIGN).gds
 	$(PINNED) signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff-quick
 
 signoff-full: $(FLOW)/final/$(DESIGN).gds
-	$(PINNED) signoff run signoff/$(DESIGN).toml --out build/signoff-full
+	$(PINNED) signoff run signoff/$(DESIGN).toml $(SIGNOFF_J) --out build/signoff-full
 
 # Hand-off views: abstract, netlist, the GDS, a timing view and parasitics
 # for each corner and the constraints of each mode, each in a session of its
