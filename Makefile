@@ -23,6 +23,10 @@ include tools/own_checks.mk
 include tools/eco.mk
 include tools/crosstalk.mk
 include tools/update_test.mk
+include tools/lockstep.mk
+include tools/coef_read.mk
+include tests/proof/proof.mk
+include tests/handoff/compare.mk
 
 synth: $(FLOW)/synth/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).def
@@ -140,11 +144,51 @@ ci:
 	scripts/run_ci.sh
 
 # ---------------------------------------------------------------------------
-# Whole sign-off of release 1.0's routed layout and the project's own scripts on
-# it, then the same for release 1.1's ECO layout.
-# Every step runs, and the target fails at the end if any of them failed.
+# Whole sign-off of all four releases and the project's own scripts on each
+# layout. Release 1.0 is built first. Its sign-off then runs on one lane of
+# CPUs while the three ECOs are built and their sources patched on the
+# others, and the ECO releases follow on the three lanes. Every step runs,
+# each release's output goes to a log of its own, and the target fails at
+# the end if any of them failed.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_JOBS ?=
+SIGNOFF_J = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+SIGNOFF_BUILT := -o gds -o eco -o eco-timing -o eco-timing13
 
 signoff: gds
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	lane() { \
+	  cpus=$$1; name=$$2; shift 2; \
+	  echo "signoff: $$name started at $$(date +%H:%M:%S) on CPUs $$cpus"; \
+	  $(MAKE) --no-print-directory "$$@" $(SIGNOFF_BUILT) BACKEND_CPUS=$$cpus FLOORPLAN_CPUS=$$cpus \
+	    XTALK_CLASSES_CPUS=$$cpus SIGNOFF_JOBS=5 > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
+	  result=$$?; \
+	  echo "signoff: $$name ended at $$(date +%H:%M:%S) with status $$result"; \
+	  return $$result; \
+	}; \
+	lane 0-4 release_1.0 signoff-release10 & first=$$!; \
+	echo "signoff: ECO builds started at $$(date +%H:%M:%S)"; \
+	$(MAKE) --no-print-directory eco-timing13 eco-sources eco-timing-sources eco-timing13-sources BACKEND_CPUS=5-14 \
+	  > $(SIGNOFF_LOGS)/eco_builds.log 2>&1 || { status=1; echo "signoff: FAIL, the ECO builds; see $(SIGNOFF_LOGS)/eco_builds.log"; }; \
+	echo "signoff: ECO builds ended at $$(date +%H:%M:%S)"; \
+	lane 10-14 release_1.3 signoff-timing13 & fourth=$$!; \
+	lane 5-9 release_1.1 signoff-eco & second=$$!; \
+	wait $$first || status=1; \
+	lane 0-4 release_1.2 signoff-timing & third=$$!; \
+	wait $$second || status=1; \
+	wait $$third || status=1; \
+	wait $$fourth || status=1; \
+	for name in release_1.0 release_1.1 release_1.2 release_1.3; do \
+	  echo "== $$name"; \
+	  grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL|OPEN)' $(SIGNOFF_LOGS)/$$name.log; \
+	done; \
+	echo "signoff: $$( ((status)) && echo FAIL || echo PASS ), logs in $(SIGNOFF_LOGS)"; \
+	exit $$status
+
+# Whole sign-off of release 1.0's routed layout and the project's scripts on it
+.PHONY: signoff-release10
+signoff-release10: gds
 	status=0; \
 	$(MAKE) signoff-full || status=1; \
 	$(MAKE) lockup-links || status=1; \
@@ -153,8 +197,6 @@ signoff: gds
 	$(MAKE) check-floorplan STAGE=place || status=1; \
 	$(MAKE) check-floorplan STAGE=final || status=1; \
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist XCHECK_NETLIST=$(FLOW)/final/$(DESIGN).v || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) signoff-timing || status=1; \
 	exit $$status
 
 # Whole sign-off of release 1.1, the ECO layout, and the same project
@@ -207,19 +249,17 @@ signoff-timing: eco-timing
 	$(MAKE) check-floorplan STAGE=final FLOW=$(TIMING_FLOW) $(TIMING_ECO) || status=1; \
 	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist FLOW=$(TIMING_FLOW) $(TIMING_ECO) CHECKS=$(TIMING_CHECKS) \
 	  SCAN_NETLIST=$(TIMING_FINAL).v XCHECK_RTL=build/eco_timing/rtl XCHECK_NETLIST=$(TIMING_FINAL).v || status=1; \
-	$(call XTALK_REPORT_ONLY,build/flow) || status=1; \
-	$(call XTALK_REPORT_ONLY,build/flow_eco) || status=1; \
-	$(MAKE) crosstalk-timing || status=1; \
 	exit $$status
 
-# The coupling estimate of release 1.2 by class. A miss fails unless
+# The coupling estimate of the newest release by class. A miss fails unless
 # signoff/pending lists it under crosstalk-classes, and a listed row fails
 # once nothing misses, so that it is taken out.
+XTALK_NEWEST ?= $(TIMING13_FLOW)
 .PHONY: crosstalk-timing
 crosstalk-timing:
-	@log=$(TIMING_FLOW)/final/crosstalk_classes.log; mkdir -p $(TIMING_FLOW)/final; \
+	@log=$(XTALK_NEWEST)/final/crosstalk_classes.log; mkdir -p $(XTALK_NEWEST)/final; \
 	listed=$$(grep -s '^crosstalk-classes ' signoff/pending); \
-	if $(MAKE) --no-print-directory crosstalk-classes FLOW=$(TIMING_FLOW) > $$log 2>&1; then \
+	if $(MAKE) --no-print-directory crosstalk-classes FLOW=$(XTALK_NEWEST) > $$log 2>&1; then \
 	  grep "^crosstalk-classes" $$log; \
 	  if [ -n "$$listed" ]; then echo "crosstalk-timing: FAIL, nothing misses, so take the row out of signoff/pending"; exit 1; fi; \
 	  echo "crosstalk-timing: PASS"; \
@@ -231,7 +271,7 @@ crosstalk-timing:
 	fi
 
 signoff-timing-full: eco-timing eco-timing-sources
-	$(PINNED) signoff run signoff/$(DESIGN)_timing.toml --out $(TIMING_SIGNOFF)
+	$(PINNED) signoff run signoff/$(DESIGN)_timing.toml $(SIGNOFF_J) --out $(TIMING_SIGNOFF)
 
 signoff-timing-record: eco-timing eco-timing-sources
 	signoff run signoff/$(DESIGN)_timing.toml --record --out $(TIMING_SIGNOFF)
@@ -240,6 +280,56 @@ signoff-timing-record: eco-timing eco-timing-sources
 handoff-timing: eco-timing
 	$(MAKE) handoff check-handoff FLOW=$(TIMING_FLOW) $(TIMING_ECO) CHECKS=$(TIMING_CHECKS) \
 	  -o $(TIMING_FLOW)/final/$(DESIGN).gds -o $(TIMING_FLOW)/final/$(DESIGN).def
+
+# Whole sign-off of release 1.3, the second timing ECO, on release 1.2's
+# layout, the same project scripts on it, and the coupling estimate by class,
+# which fails the target when any end misses. The estimates of releases 1.0
+# to 1.2 are reported beside it, and fail the target only when they cannot be
+# made.
+TIMING13_SIGNOFF := build/signoff-timing13
+TIMING13_CHECKS := build/checks/timing13
+TIMING13_FINAL := $(TIMING13_FLOW)/final/$(DESIGN)
+
+.PHONY: signoff-timing13 signoff-timing13-full signoff-timing13-record handoff-timing13
+.PHONY: eco-timing13-sources eco-timing13-function
+signoff-timing13: eco-timing13
+	status=0; \
+	$(MAKE) signoff-timing13-full || status=1; \
+	$(MAKE) lockup-links LOCKUP_DEF=$(TIMING13_FINAL).def LOCKUP_SPEF=$(TIMING13_SIGNOFF)/parasitics \
+	  LOCKUP_DIR=$(TIMING13_CHECKS)/lockup_links || status=1; \
+	mkdir -p $(TIMING13_CHECKS); \
+	python3 scripts/power_breakdown.py $(TIMING13_SIGNOFF) | tee $(TIMING13_CHECKS)/power_breakdown.rpt || status=1; \
+	$(MAKE) risks LOCKUP_DEF=$(TIMING13_FINAL).def LOCKUP_SPEF=$(TIMING13_SIGNOFF)/parasitics \
+	  RISKS_DIR=$(TIMING13_CHECKS)/risks RISK_CONGESTION=$(TIMING13_FLOW)/eco/congestion.rpt \
+	  RISK_ROUTE_LOG=$(TIMING13_FLOW)/eco/eco.log || status=1; \
+	$(MAKE) reports STAGE=final FLOW=$(TIMING13_FLOW) $(TIMING13_ECO) || status=1; \
+	$(MAKE) check-floorplan STAGE=final FLOW=$(TIMING13_FLOW) $(TIMING13_ECO) || status=1; \
+	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist FLOW=$(TIMING13_FLOW) $(TIMING13_ECO) CHECKS=$(TIMING13_CHECKS) \
+	  SCAN_NETLIST=$(TIMING13_FINAL).v XCHECK_RTL=build/eco_timing13/rtl XCHECK_NETLIST=$(TIMING13_FINAL).v || status=1; \
+	$(call XTALK_REPORT_ONLY,build/flow) || status=1; \
+	$(call XTALK_REPORT_ONLY,build/flow_eco) || status=1; \
+	$(call XTALK_REPORT_ONLY,$(TIMING_FLOW)) || status=1; \
+	$(MAKE) crosstalk-timing || status=1; \
+	$(MAKE) update-sequences coef-read lockstep proof || status=1; \
+	exit $$status
+
+signoff-timing13-full: eco-timing13 eco-timing13-sources
+	$(PINNED) signoff run signoff/$(DESIGN)_timing13.toml $(SIGNOFF_J) --out $(TIMING13_SIGNOFF)
+
+signoff-timing13-record: eco-timing13 eco-timing13-sources
+	signoff run signoff/$(DESIGN)_timing13.toml --record --out $(TIMING13_SIGNOFF)
+
+# Release 1.3's RTL, with all three patches, and release 1.1's testbench
+eco-timing13-sources: eco-timing13-rtl eco-tb
+
+eco-timing13-function: eco-timing13-sources
+	signoff run signoff/$(DESIGN)_timing13.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-timing13-function
+
+# Hand-off views of release 1.3, from its ECO's final database
+handoff-timing13: eco-timing13
+	$(MAKE) handoff check-handoff FLOW=$(TIMING13_FLOW) $(TIMING13_ECO) CHECKS=$(TIMING13_CHECKS) \
+	  -o $(TIMING13_FLOW)/final/$(DESIGN).gds -o $(TIMING13_FLOW)/final/$(DESIGN).def
 
 # Hand-off views of release 1.1, from the ECO's final database, read back
 # like release 1.0's. The final stage is made by the ECO, never by the flow's
@@ -250,7 +340,7 @@ handoff-eco: eco
 	  -o build/flow_eco/final/$(DESIGN).gds -o build/flow_eco/final/$(DESIGN).def
 
 signoff-eco-full: eco eco-sources
-	$(PINNED) signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF)
+	$(PINNED) signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_J) --out $(ECO_SIGNOFF)
 
 signoff-eco-record: eco eco-sources
 	signoff run signoff/$(DESIGN)_eco.toml --record --out $(ECO_SIGNOFF)

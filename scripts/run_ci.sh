@@ -45,26 +45,23 @@ step model make model
 step cases make cases-check
 step eco-cases make eco-cases-check
 
-# Sign-off function checks of release 1.0 and of the release 1.1 and 1.2
-# patches, beside the layout flow
+# Sign-off function checks of release 1.0 and of the newest release, beside
+# the layout flow. Those of releases 1.1 and 1.2 run in make signoff.
 echo "ci: function started at $(date +%H:%M:%S)"
 make function > build/ci/function.log 2>&1 &
 function_pid=$!
-step eco-sources make eco-sources
-echo "ci: eco-function started at $(date +%H:%M:%S)"
-make eco-function > build/ci/eco-function.log 2>&1 &
-eco_function_pid=$!
-step eco-timing-sources make eco-timing-sources
-echo "ci: eco-timing-function started at $(date +%H:%M:%S)"
-make eco-timing-function > build/ci/eco-timing-function.log 2>&1 &
-eco_timing_function_pid=$!
+step eco-timing13-sources make eco-timing13-sources
+echo "ci: eco-timing13-function started at $(date +%H:%M:%S)"
+make eco-timing13-function > build/ci/eco-timing13-function.log 2>&1 &
+eco_timing13_function_pid=$!
 step update-sequences make update-sequences
+step coef-read make coef-read
+step lockstep make lockstep
 step flow make flow-ci
 step early make early
 
 collect function $function_pid
-collect eco-function $eco_function_pid
-collect eco-timing-function $eco_timing_function_pid
+collect eco-timing13-function $eco_timing13_function_pid
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
