@@ -789,6 +789,7 @@ if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
   # 60 ps, and spreading the new registers over more leaves instead lost
   # 77 ps of setup under the coupling model.
   set clock_swaps {}
+  set clock_leaves {}
   dict for {id count} $leaf_load {
     set net [odb::dbNet_getNet $block $id]
     foreach iterm [$net getITerms] {
@@ -796,6 +797,7 @@ if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
         continue
       }
       set driver [$iterm getInst]
+      dict set clock_leaves [$driver getName] 1
       set twin [$db findMaster [regsub {_ASAP7_75t_L$} [[$driver getMaster] getName] {_ASAP7_75t_SL}]]
       if {$twin ne "NULL" && $twin ne [$driver getMaster]} {
         $driver setDoNotTouch 0
@@ -1341,10 +1343,14 @@ if {$setup < 0 && !$coupled} {
   report_slack "after the routed repair"
 }
 
-# Size the clock leaves that took new registers for their routed wires.
+# Size the clock leaves that took new registers for their routed wires,
+# whether their buffers were swapped here or already SLVT. On release 1.3,
+# leaves swapped by release 1.2 and left untimed reached 70 ps of clock slew
+# at TT.
 # Where a leaf's worst clock pin slew at SS on the extracted wires is over
 # the tree builder's aim (60 ps, its -max_slew), its buffer takes the next
-# size of the tree's buffers, as an SLVT cell, and is placed and routed
+# size of the tree's buffers, or BUFx16f after BUFx12f, as an SLVT cell, and
+# is placed and routed
 # again with its nets. The placement estimate missed this: on release 1.2 it
 # gave leaf 4 62.1 ps at SS and 17 more, where leaf 4's routed wires gave
 # 76.4 ps at SS and 60.09 ps at TT, over the sign-off limit of 60 ps.
@@ -1361,13 +1367,13 @@ proc leaf_slew {inst} {
   }
   return $worst
 }
-if {[info exists clock_swaps] && [dict size $clock_swaps] > 0} {
+if {[info exists clock_leaves] && [dict size $clock_leaves] > 0} {
   set leaf_aim [expr {[info exists ::env(ECO_CLOCK_LEAF_SLEW)] ? $::env(ECO_CLOCK_LEAF_SLEW) : 60}]
-  set leaf_sizes {BUFx6f BUFx8 BUFx12f}
+  set leaf_sizes {BUFx6f BUFx8 BUFx12f BUFx16f}
   for {set pass 1} {$pass <= 2} {incr pass} {
     extract_parasitics -for_timing
     set upsize {}
-    dict for {name flag} $clock_swaps {
+    dict for {name flag} $clock_leaves {
       set inst [$block findInst $name]
       set slew [leaf_slew $inst]
       set size [lindex [split [[$inst getMaster] getName] _] 0]
@@ -1384,6 +1390,7 @@ if {[info exists clock_swaps] && [dict size $clock_swaps] > 0} {
     global_route -start_incremental
     foreach {inst master} $upsize {
       puts "eco: clock leaf buffer [$inst getName] takes [$master getName]"
+      dict set clock_swaps [$inst getName] 1
       dict set new_ids [$inst getId] 1
       $inst setDoNotTouch 0
       $inst swapMaster $master
