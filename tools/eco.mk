@@ -29,9 +29,11 @@ eco-timing-synth:
 TIMING13_FLOW := build/flow_timing13
 # Paths within 10 ps of setup and 5 ps of hold under the coupling estimate
 # are opened for repair, those from the ADC and register inputs included in
-# the routed rounds, and setup repair aims at the same 10 ps
+# the routed rounds, and setup repair aims at the same 10 ps. No clock leaf
+# takes new registers beyond 45 sinks: leaf 4 of the update clock at 48
+# sinks gave 61.3 ps of clock slew at TT even on a BUFx16f.
 TIMING13_OPTIONS ?= ECO_CLOCK_LEAVES=1 ECO_STITCH=near ECO_COUPLED=1 ECO_SETUP_MARGIN=10 ECO_HOLD_OPEN_MARGIN=5 \
-  ECO_OPEN_PORTS=1
+  ECO_OPEN_PORTS=1 ECO_CLOCK_LEAF_SINKS=45
 TIMING13_ECO := ECO_FLOW=$(TIMING13_FLOW) ECO_DIR=build/eco_timing13 ECO_RELEASE=$(TIMING_FLOW) \
   ECO_PATCH="eco/rtl.patch eco/timing.patch eco/timing13.patch" ECO_REGISTERS=eco/timing13_registers.txt \
   SYNTH_SCRIPT=tools/synth_timing.tcl ECO_PREFIX=eco13_ ECO_LABEL="release 1.2" ECO_OPTIONS="$(TIMING13_OPTIONS)"
