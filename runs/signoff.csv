@@ -47,3 +47,19 @@ scioto_bmc_timing,setup_slack_ns,0.02098
 scioto_bmc_timing,synth_cells,41095
 scioto_bmc_timing,timed_endpoints,28236
 scioto_bmc_timing,wire_length_um,407041
+scioto_bmc_timing13,bench_iteration_cycles,1313
+scioto_bmc_timing13,bench_latency_cycles,6
+scioto_bmc_timing13,bench_samples_per_cycle,8
+scioto_bmc_timing13,cell_area_um2,7459.07
+scioto_bmc_timing13,core_area_um2,25868.7
+scioto_bmc_timing13,die_area_um2,26587.4
+scioto_bmc_timing13,excepted_endpoints,260
+scioto_bmc_timing13,exceptions,12
+scioto_bmc_timing13,hold_slack_ns,0.012086
+scioto_bmc_timing13,max_delays_ns,10.8888
+scioto_bmc_timing13,period_ns,0.8888
+scioto_bmc_timing13,power_mw,47.0369
+scioto_bmc_timing13,setup_slack_ns,0.02312
+scioto_bmc_timing13,synth_cells,41920
+scioto_bmc_timing13,timed_endpoints,28892
+scioto_bmc_timing13,wire_length_um,405208
