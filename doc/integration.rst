@@ -17,60 +17,76 @@ interface specification, and the arithmetic, the calibration sequence and
 the resets in the Scioto-BMC specification. These notes cover what you need
 at the chip level.
 
-Release 1.2
+Release 1.3
 -----------
 
-Integrate release 1.2. It has release 1.1's function and differs from it
-only in the timing of the coefficient update, which closes most of release
-1.1's crosstalk risk (see Crosstalk under What was not checked). Release 1.1
-differs from release 1.0 only in the coefficient update, which no longer
-drifts on a broadband input below 1.125 GHz (see Calibration in use below).
-Both were made as ECOs on the routed layout before them, and their sign-off
+Release 1.3 is signed off on its working build (run 19) but not yet
+released: its release run has not been made, so integrate release 1.2 until
+it is. Release 1.3 has the function of releases 1.1 and 1.2 and
+differs from release 1.2 only in the timing of the coefficient update and of
+the COEF register read, which close the router's coupling estimate that
+release 1.2 left open (see Crosstalk under What was not checked). A COEF read
+now takes one ``clk_core`` cycle more, which can show as one more ``clk_reg``
+cycle before ``reg_ack``, and returns the same value as before. Release 1.2
+differs from release 1.1 only in the update's timing, and release 1.1 from
+release 1.0 only in the coefficient update, which no longer drifts on a
+broadband input below 1.125 GHz (see Calibration in use below). Each was
+made as an ECO on the routed layout before it, and their sign-off
 configurations hold the ports, pin shapes and order, outline and clock trees
-to release 1.0's but for the listed clock leaf buffers and new registers, so
-the abstract, the port list, the register map and the reset values are
+to release 1.0's but for the listed clock leaf buffers and registers, so the
+abstract, the port list, the register map and the reset values are
 unchanged. The timing views, parasitics, netlist and GDS of each release are
-its own: build release 1.2's with ``make handoff-timing``, which writes the
-files listed below into ``build/flow_timing/handoff`` and reads them back
-(``make handoff-eco`` does the same for release 1.1 in
-``build/flow_eco/handoff``). Each ECO adds flip-flops to the scan chains,
-so the chains' lengths and polarities differ between releases (table
-below): generate the test patterns from the netlist of the release you
-integrate.
+its own: build release 1.3's with ``make handoff-timing13``, which writes the
+files listed below into ``build/flow_timing13/handoff`` and reads them back
+(``make handoff-timing`` and ``make handoff-eco`` do the same for releases
+1.2 and 1.1). Each ECO adds or removes flip-flops on the scan chains, so the
+chains' lengths and polarities differ between releases (table below):
+generate the test patterns from the netlist of the release you integrate.
 
-The sections below give release 1.0's figures from run 09. Release 1.2's
-figures from run 17 and release 1.1's from run 13, their clean sign-offs,
-differ as follows.
+The sections below give release 1.0's figures from run 09. The later
+releases' figures from their clean sign-offs differ as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.3, run 19 (candidate)
      - Release 1.2, run 17
      - Release 1.1, run 13
      - Release 1.0, run 09
    * - Setup at SS, hold at FF (functional)
+     - +23.1 ps, +12.1 ps
      - +21.0 ps, +11.7 ps
      - +22.3 ps, +12.1 ps
      - +22.3 ps, +12.1 ps
    * - Shift: setup at SS, hold at FF
+     - +4.64 ns, +12.1 ps
      - +4.64 ns, +11.7 ps
      - +4.64 ns, +12.1 ps
      - +4.64 ns, +12.1 ps
    * - Power on the workload (TT), static IR drop
+     - 47.04 mW; 1.27%
      - 46.59 mW; 1.25%
      - 46.28 mW; 1.18% on VDD, 1.10% on VSS
      - 46.26 mW; 1.17% on VDD, 1.09% on VSS
    * - Scan chains
+     - chains 0 and 1 of 850 flops, not inverting; chains 2 to 7 of 851,
+       inverting
      - chains 0 to 5 of 830 flops, not inverting; chains 6 and 7 of 831,
        inverting
      - chains 0 to 3, 5 and 6 of 817 flops, inverting; chains 4 and 7 of
        818, not inverting
      - chains 0 to 6 of 817 flops, inverting; chain 7 of 816, not inverting
    * - Router's coupling estimate, setup at SS and hold at FF
+     - +4.4 ps with no failing end, and +5.9 ps
      - -27.1 ps on 22 ends and +1.8 ps
      - -139.3 ps and +7.9 ps
      - -10.6 ps and +7.6 ps
+   * - COEF register read, core side
+     - served one ``clk_core`` cycle after the request reaches the core
+     - served in that cycle
+     - served in that cycle
+     - served in that cycle
 
 Hand-off views
 --------------
@@ -142,6 +158,77 @@ into the GDS before any layout check of the chip.
 The views described here were written by ``make handoff`` from the layout of
 run 09, the clean sign-off of release 1.0, and read back by ``make
 check-handoff``. Run 10 records what that check read and compared.
+
+Timing views against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare FLOW=build/flow_timing13`` times the final netlist of
+release 1.3 in OpenSTA with the parasitics and Liberty files of the sign-off
+command's own slack run and the functional constraints, turns each port path
+into the arc that the view states, from pin to pin and without clock
+uncertainty, and reads the view's tables at the same clock and port slews and
+at the 4 fF load plus the pin's own capacitance. The tolerance is 3 ps, under
+half of the 8 ps hold uncertainty and an eighth of the 25 ps setup
+uncertainty. Of 1,140 arcs at each of SS and FF, 1,216 in all are beyond the
+tolerance, so ``make handoff-compare`` fails on release 1.3's views (run 19).
+The table gives each kind of arc, view minus sign-off, and the worst arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS: difference, beyond 3 ps
+     - FF: difference, beyond 3 ps
+     - Worst arc, view / sign-off (ps)
+   * - ``adc_*`` setup
+     - -2.5 to +2.0 ps, none
+     - -0.6 to +1.4 ps, none
+     - ``adc_data[72]`` rise at SS, -89.76 / -87.28
+   * - ``adc_*`` hold
+     - -1.6 to +2.3 ps, none
+     - -1.4 to +0.5 ps, none
+     - ``adc_data[72]`` rise at SS, 165.24 / 162.98
+   * - ``reg_*`` input setup
+     - -4.6 to -0.8 ps, 4 of 84
+     - -3.7 to -1.7 ps, 3 of 84
+     - ``reg_addr[8]`` fall at SS, 49.26 / 53.88
+   * - ``reg_*`` input hold
+     - +1.6 to +5.1 ps, 47 of 84
+     - +2.5 to +4.3 ps, 60 of 84
+     - ``reg_addr[8]`` fall at SS, 6.73 / 1.58
+   * - ``ddc_*`` clock-to-output, max
+     - -30.1 to -18.0 ps, all 226
+     - -20.8 to -11.1 ps, all 226
+     - ``ddc_data[80]`` rise at SS, 505.97 / 536.09
+   * - ``ddc_*`` clock-to-output, min
+     - +19.1 to +31.9 ps, all 226
+     - +8.4 to +16.9 ps, all 226
+     - ``ddc_data[106]`` rise at SS, 550.03 / 518.18
+   * - ``reg_*`` clock-to-output, max
+     - -11.3 to -2.4 ps, 64 of 66
+     - -4.7 to -0.3 ps, 2 of 66
+     - ``reg_rdata[19]`` rise at SS, 232.14 / 243.40
+   * - ``reg_*`` clock-to-output, min
+     - +10.8 to +22.2 ps, all 66
+     - +6.8 to +12.5 ps, all 66
+     - ``reg_rdata[2]`` fall at SS, 272.09 / 249.85
+
+The ``adc_*`` arcs are all within the tolerance. Every clocked output is
+beyond it, because the view's clock-to-output arcs carry no OCV derate: on
+release 1.2's views, timed with the view's own parasitics, they agreed to
+0.9 ps with the sign-off paths divided by the derate (1.05 late, 0.95
+early). Apply the 5% derate to the block's arcs yourself, late and early,
+when you time these outputs. The ``clk_reg`` arcs also carry about 2.5 ps
+more clock latency than sign-off at both corners and with either parasitics,
+which puts up to 5.1 ps of extra hold and 4.6 ps less setup on the ``reg_*``
+inputs. Its cause was not found. Bits 31 and 30 of ``reg_wdata`` are read by
+no register and have no arc on either side.
+
+The view writer leaves out every exception with ``-to`` or ``-through``: the
+functional mode's two clock-crossing bounds (``set_max_delay 888.8
+-ignore_clock_latency``) and their hold false paths, all written to a clock.
+No compared arc crosses between the clocks, so none of them changes. The
+views hold no shift-mode constraints, which stay in the written shift SDC.
 
 Abstract
 --------
@@ -589,10 +676,10 @@ The items below were not checked by the sign-off command or by the project's
 own scripts. The notes of run 09's sign-off report and the sign-off
 command's help texts are the sources.
 
-- The hand-off Liberty and SPEF views are not compared with sign-off's own
-  timing of the layout, because the configuration lists no view to rebuild
-  and compare. The view writer also warned that it leaves out exceptions with
-  ``-through`` or ``-to``, so the views may be tighter than the block.
+- The hand-off SPEF views, the TT Liberty view, the shift mode and the
+  ``rst_*`` and scan ports are not compared with the sign-off command's own
+  timing. The SS and FF Liberty views are (Timing views against sign-off,
+  above), and they differ from it as that section lists.
 - Every figure through an SRAM is an estimate, because the kit's SRAM views
   are abstract and typical only. DRC and LVS take the SRAMs as their LEF pins.
 - Crosstalk. The sign-off command's timing has no coupling between wires,
@@ -626,7 +713,19 @@ command's help texts are the sources.
   (-8.2 ps) and nine sample and regressor paths (-4.9 ps at worst). The
   update paths run once an iteration in the UPDATE phase, and a late bit
   there writes a wrong coefficient.
-  Include the block in your chip-level crosstalk analysis if you have one.
+  Release 1.3 closes the estimate: it registers the update's term selects a
+  cycle ahead, writes a term only once its registered range check has
+  passed, registers the COEF read before the handshake, and its ECO repairs
+  every path within 10 ps of setup or 5 ps of hold under the coupling model.
+  The estimate of its final stage is +4.4 ps of setup at SS with no end
+  that misses, and +5.9 ps of hold at FF (``make crosstalk-classes
+  FLOW=build/flow_timing13``, run 19). Of the 28 ends below +10 ps, 25 are
+  the ADC inputs into the sample registers (``adc_valid`` and ``adc_data``
+  to ``p_data``, +4.4 ps at worst), whose paths carry the hold buffers that
+  the port's hold budget needs, two are the update's leak sum from the bank
+  and one a correction register from ``next_coef``. Treat the ADC input
+  paths as the ones at risk, and include the block in your chip-level
+  crosstalk analysis if you have one.
 - Clock-domain crossings are judged by structure only. Gray coding, pulse
   width, data stability, reconvergence, reset-domain crossings, scan paths
   and the inside of macros are not judged, and the shift mode was not

@@ -177,9 +177,30 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 0
      - 26,587
+   * - ``r18_end_causes``: the cause of each end under the coupling
+       estimate, releases 1.0 to 1.2
+     - report only
+     - -27.1 with coupling (1.2)
+     - -133.4 with coupling (1.2)
+     - +1.8 with coupling (1.2)
+     - 
+     - 
+     - 26,587
+   * - ``r19_release_1_3``, release 1.3 candidate: seven ECO trials, its
+       sign-off on the working build, a clean checkout of ``2f17af4``
+       stopped before its sign-offs ended
+     - 1.3 SIGNOFF PASS (``--record``, working build); no release run
+     - +23.1 (1.3); +4.4 with coupling
+     - 0; 0 with coupling
+     - +12.1 (1.3); +5.9 with coupling
+     - 0
+     - 0
+     - 26,587
 
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
 ``scioto_bmc``, those of release 1.1's ECO layout of run 12 under
 ``scioto_bmc_eco``, and those of release 1.2's layout of commit ``cf04f59``
-under ``scioto_bmc_timing`` (run 17). It is
+under ``scioto_bmc_timing`` (run 17), and those of release 1.3's layout of
+trial 7, the same DEF as ``make eco-timing13`` builds, under
+``scioto_bmc_timing13`` (run 19). It is
 written by the sign-off command's ``--record`` option. Do not edit it by hand.
