@@ -20,9 +20,9 @@ at the chip level.
 Release 1.3
 -----------
 
-Release 1.3 is signed off on its working build (run 19) but not yet
-released: its release run has not been made, so integrate release 1.2 until
-it is. Release 1.3 has the function of releases 1.1 and 1.2 and
+Release 1.3 is the release to integrate. It was signed off from a clean
+checkout with the three releases before it and passed its release run
+(run 20). Release 1.3 has the function of releases 1.1 and 1.2 and
 differs from release 1.2 only in the timing of the coefficient update and of
 the COEF register read, which close the router's coupling estimate that
 release 1.2 left open (see Crosstalk under What was not checked). A COEF read
@@ -50,7 +50,7 @@ releases' figures from their clean sign-offs differ as follows.
    :header-rows: 1
 
    * - Figure
-     - Release 1.3, run 19 (candidate)
+     - Release 1.3, runs 19 and 20
      - Release 1.2, run 17
      - Release 1.1, run 13
      - Release 1.0, run 09
@@ -218,10 +218,21 @@ beyond it, because the view's clock-to-output arcs carry no OCV derate: on
 release 1.2's views, timed with the view's own parasitics, they agreed to
 0.9 ps with the sign-off paths divided by the derate (1.05 late, 0.95
 early). Apply the 5% derate to the block's arcs yourself, late and early,
-when you time these outputs. The ``clk_reg`` arcs also carry about 2.5 ps
-more clock latency than sign-off at both corners and with either parasitics,
-which puts up to 5.1 ps of extra hold and 4.6 ps less setup on the ``reg_*``
-inputs. Its cause was not found. Bits 31 and 30 of ``reg_wdata`` are read by
+when you time these outputs. The ``clk_reg`` arcs also carry 2 to 3 ps
+more clock latency than sign-off at both corners, which puts up to 5.1 ps
+of extra hold and 4.6 ps less setup on the ``reg_*`` inputs. That is the
+wire from the ``clk_reg`` pin to the root buffer of its tree (7.25 fF in
+all, about 2.4 ps of wire delay at FF). The sign-off timing drives each
+input with a ``BUFx2`` cell, and the timer then counts that wire's delay in
+the driver's own delay, ahead of the pin, so measured from the pin the
+latency is shorter. The view is written from ideal pins and counts the wire
+inside. Timed with ideal pins of 10 ps slew in place of the drivers, every
+``adc_*`` and ``reg_*`` input arc of release 1.3 agrees within 2.4 ps, and
+only the clocked outputs stay beyond the tolerance (run 20). If your
+top-level timer drives the pin's whole 7.25 fF as a lumped load, the
+wire's load is already in your driver's delay, so the view's ``clk_reg``
+arcs are up to 3 ps pessimistic for ``reg_*`` hold and optimistic for
+their setup, against a budget of 2.5 ns. Bits 31 and 30 of ``reg_wdata`` are read by
 no register and have no arc on either side.
 
 The view writer leaves out every exception with ``-to`` or ``-through``: the

@@ -196,6 +196,15 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 0
      - 26,587
+   * - ``r20_release_1_3_signoff``, release 1.3: clean checkout of
+       ``af7032e``, release run, hand-off views
+     - 1.0 to 1.3 SIGNOFF PASS with own scripts; release run of 1.3 SIGNOFF PASS
+     - +23.1 (1.3); +4.4 with coupling
+     - 0; 0 with coupling
+     - +12.1 (1.3); +5.9 with coupling
+     - 0
+     - 0
+     - 26,587
 
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
 ``scioto_bmc``, those of release 1.1's ECO layout of run 12 under
