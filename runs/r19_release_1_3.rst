@@ -338,7 +338,8 @@ What was not done
 
 - The clean ``make signoff`` of the four releases did not finish, and
   release 1.3's ``--release`` run was not made. Release 1.3 is therefore not
-  declared, and release 1.2 stays the release.
+  declared, and release 1.2 stays the release. Run 20 repeated the clean
+  run to its end and made the release run.
 - The coupling estimate meets its target but not the aim of +10 ps of setup
   on 28 ends, 25 of them ADC input paths.
 - ``make handoff-compare`` fails on release 1.3's views, as on release
