@@ -295,6 +295,8 @@ TIMING13_FINAL := $(TIMING13_FLOW)/final/$(DESIGN)
 signoff-timing13: eco-timing13
 	status=0; \
 	$(MAKE) signoff-timing13-full || status=1; \
+	$(MAKE) handoff-compare-timing13 COMPARE_SIGNOFF=$(TIMING13_SIGNOFF) COMPARE_CPUS=$(BACKEND_CPUS) \
+	  COMPARE_THREADS=$(BACKEND_THREADS) || status=1; \
 	$(MAKE) lockup-links LOCKUP_DEF=$(TIMING13_FINAL).def LOCKUP_SPEF=$(TIMING13_SIGNOFF)/parasitics \
 	  LOCKUP_DIR=$(TIMING13_CHECKS)/lockup_links || status=1; \
 	mkdir -p $(TIMING13_CHECKS); \

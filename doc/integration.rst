@@ -36,10 +36,12 @@ configurations hold the ports, pin shapes and order, outline and clock trees
 to release 1.0's but for the listed clock leaf buffers and registers, so the
 abstract, the port list, the register map and the reset values are
 unchanged. The timing views, parasitics, netlist and GDS of each release are
-its own: build release 1.3's with ``make handoff-timing13``, which writes the
-files listed below into ``build/flow_timing13/handoff`` and reads them back
-(``make handoff-timing`` and ``make handoff-eco`` do the same for releases
-1.2 and 1.1). Each ECO adds or removes flip-flops on the scan chains, so the
+its own. Integrate release 1.3.1's views of release 1.3's layout: build them
+with ``make handoff-compare-timing13``, which writes the files listed below
+into ``build/flow_timing13/handoff``, reads them back and compares them with
+the sign-off timing (Timing views against sign-off, below). ``make
+handoff-timing13``, ``make handoff-timing`` and ``make handoff-eco`` write
+and read back the views of releases 1.3, 1.2 and 1.1 as first released. Each ECO adds or removes flip-flops on the scan chains, so the
 chains' lengths and polarities differ between releases (table below):
 generate the test patterns from the netlist of the release you integrate.
 
@@ -96,7 +98,8 @@ then writes every view into ``build/flow/handoff``. The timing view and
 parasitics of each corner are written in a separate session of the
 place-and-route tool with only that corner's libraries loaded, because a view
 written with several corners loaded takes the slow corner's delays. The views
-are timed with the built clock tree and freshly extracted parasitics, from the
+are timed with the built clock tree and freshly extracted parasitics (release
+1.3.1's views with the sign-off command's own parasitics), from the
 functional constraints without their port driving cell, which the view would
 otherwise count into every arc.
 
@@ -162,84 +165,160 @@ check-handoff``. Run 10 records what that check read and compared.
 Timing views against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-compare FLOW=build/flow_timing13`` times the final netlist of
-release 1.3 in OpenSTA with the parasitics and Liberty files of the sign-off
-command's own slack run and the functional constraints, turns each port path
-into the arc that the view states, from pin to pin and without clock
-uncertainty, and reads the view's tables at the same clock and port slews and
-at the 4 fF load plus the pin's own capacitance. The tolerance is 3 ps, under
-half of the 8 ps hold uncertainty and an eighth of the 25 ps setup
-uncertainty. Of 1,140 arcs at each of SS and FF, 1,216 in all are beyond the
-tolerance, so ``make handoff-compare`` fails on release 1.3's views (run 19).
-The table gives each kind of arc, view minus sign-off, and the worst arc.
+Integrate release 1.3.1's views of release 1.3's layout. They have the same
+DEF, GDS and netlist as release 1.3, and their Liberty views are timed with
+the sign-off command's own parasitics of that layout, which the hand-off
+folder carries as its SPEF files. Build them with ``make
+handoff-compare-timing13``, which writes them into
+``build/flow_timing13/handoff``, reads them back and compares them with
+sign-off as described below. Release 1.3's views as first written were
+timed with the router's own extraction, and their clock-to-output arcs
+differ from sign-off by up to 6.2 ps at FF (run 21).
+
+The views reproduce the sign-off timing of the block when your timer follows
+the conventions below. These are what a top-level timer does by default with
+a Liberty cell, apart from the derate, which you must set as stated.
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc
-     - SS: difference, beyond 3 ps
-     - FF: difference, beyond 3 ps
-     - Worst arc, view / sign-off (ps)
-   * - ``adc_*`` setup
-     - -2.5 to +2.0 ps, none
-     - -0.6 to +1.4 ps, none
-     - ``adc_data[72]`` rise at SS, -89.76 / -87.28
-   * - ``adc_*`` hold
-     - -1.6 to +2.3 ps, none
-     - -1.4 to +0.5 ps, none
-     - ``adc_data[72]`` rise at SS, 165.24 / 162.98
-   * - ``reg_*`` input setup
-     - -4.6 to -0.8 ps, 4 of 84
-     - -3.7 to -1.7 ps, 3 of 84
-     - ``reg_addr[8]`` fall at SS, 49.26 / 53.88
-   * - ``reg_*`` input hold
-     - +1.6 to +5.1 ps, 47 of 84
-     - +2.5 to +4.3 ps, 60 of 84
-     - ``reg_addr[8]`` fall at SS, 6.73 / 1.58
-   * - ``ddc_*`` clock-to-output, max
-     - -30.1 to -18.0 ps, all 226
-     - -20.8 to -11.1 ps, all 226
-     - ``ddc_data[80]`` rise at SS, 505.97 / 536.09
-   * - ``ddc_*`` clock-to-output, min
-     - +19.1 to +31.9 ps, all 226
-     - +8.4 to +16.9 ps, all 226
-     - ``ddc_data[106]`` rise at SS, 550.03 / 518.18
-   * - ``reg_*`` clock-to-output, max
-     - -11.3 to -2.4 ps, 64 of 66
-     - -4.7 to -0.3 ps, 2 of 66
-     - ``reg_rdata[19]`` rise at SS, 232.14 / 243.40
-   * - ``reg_*`` clock-to-output, min
-     - +10.8 to +22.2 ps, all 66
-     - +6.8 to +12.5 ps, all 66
-     - ``reg_rdata[2]`` fall at SS, 272.09 / 249.85
+   * - Item
+     - Convention
+   * - OCV derate
+     - The clock-to-output arcs carry no derate. Apply the block's derate,
+       0.95 early and 1.05 late, to the macro's cell delays, as the block's
+       own constraints do design-wide. The setup and hold arcs of the inputs
+       already carry it, so do not derate the macro's timing checks.
+   * - Input pins
+     - Each arc starts at the macro pin and contains the block's own wire
+       from the pin to its first cell. The pin's capacitance is that whole
+       net (7.25 fF on ``clk_reg`` and 2.81 fF on ``clk_core`` in the FF
+       view), and your timer puts your driver's delay into that capacitance
+       plus your own wire.
+   * - Output pins
+     - Your timer reads the tables at your load plus the pin's own
+       capacitance, as for any Liberty output.
+   * - Clocks
+     - Each arc is measured from the clock pin and holds the block's clock
+       latency. Time your clocks as propagated up to the pin and add no
+       latency for the block.
 
-The ``adc_*`` arcs are all within the tolerance. Every clocked output is
-beyond it, because the view's clock-to-output arcs carry no OCV derate: on
-release 1.2's views, timed with the view's own parasitics, they agreed to
-0.9 ps with the sign-off paths divided by the derate (1.05 late, 0.95
-early). Apply the 5% derate to the block's arcs yourself, late and early,
-when you time these outputs. The ``clk_reg`` arcs also carry 2 to 3 ps
-more clock latency than sign-off at both corners, which puts up to 5.1 ps
-of extra hold and 4.6 ps less setup on the ``reg_*`` inputs. That is the
-wire from the ``clk_reg`` pin to the root buffer of its tree (7.25 fF in
-all, about 2.4 ps of wire delay at FF). The sign-off timing drives each
-input with a ``BUFx2`` cell, and the timer then counts that wire's delay in
-the driver's own delay, ahead of the pin, so measured from the pin the
-latency is shorter. The view is written from ideal pins and counts the wire
-inside. Timed with ideal pins of 10 ps slew in place of the drivers, every
-``adc_*`` and ``reg_*`` input arc of release 1.3 agrees within 2.4 ps, and
-only the clocked outputs stay beyond the tolerance (run 20). If your
-top-level timer drives the pin's whole 7.25 fF as a lumped load, the
-wire's load is already in your driver's delay, so the view's ``clk_reg``
-arcs are up to 3 ps pessimistic for ``reg_*`` hold and optimistic for
-their setup, against a budget of 2.5 ns. Bits 31 and 30 of ``reg_wdata`` are read by
-no register and have no arc on either side.
+In a top level written in OpenSTA, with the macro instantiated as a cell
+and your port drivers and loads set as usual, the derate is the following.
 
-The view writer leaves out every exception with ``-to`` or ``-through``: the
-functional mode's two clock-crossing bounds (``set_max_delay 888.8
--ignore_clock_latency``) and their hold false paths, all written to a clock.
-No compared arc crosses between the clocks, so none of them changes. The
-views hold no shift-mode constraints, which stay in the written shift SDC.
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late 1.05 -cell_delay
+
+A cell-delay derate reaches the delay arcs of a timing model but not its
+timing checks. Never add ``-cell_check`` for the macro, because that would
+derate its setup and hold arcs a second time.
+
+Note that the block's own timing books the wire behind each driven input pin
+into the driver's delay, so its figures from the pin to a register are
+shorter than the view's by that wire (2.35 ps on ``clk_reg`` at FF, late,
+in run 21). Measured from the driver's input, as your timer measures them,
+the two agree. The project's probes of the ``clk_reg`` pin show this.
+
+How the views are compared
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make handoff-compare-timing13`` times the final netlist of release 1.3 as
+sign-off times it, with the sign-off command's Liberty files and parasitics
+and the functional constraints (``BUFx2_ASAP7_75t_L`` drivers, 4 fF loads,
+5% derates). It then times each view as a cell of a small top level, under
+the same clocks, uncertainties, derates, drivers and loads and the
+conventions above. Every arc is measured from the ideal clock edge and from
+the external delay, through the drivers, to the register's check or to the
+port. For each compared port it takes the worst path for a rising and a
+falling port, at the late and the early side, at SS and FF. The tolerance is
+3 ps on every arc. It is under half of the 8 ps hold uncertainty and an
+eighth of the 25 ps setup uncertainty, so a view within it keeps most of the
+margin that the constraints reserve for the chip.
+
+On release 1.3's layout every one of the 1,204 arcs at each corner is within
+the tolerance, and the comparison passes (run 21). The table gives view
+minus sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS (ps)
+     - FF (ps)
+   * - ``adc_*`` setup and hold
+     - -0.13 to +0.23
+     - -0.03 to +0.12
+   * - ``ddc_*`` clock-to-output, late and early
+     - -0.69 to +0.79
+     - -0.44 to +0.45
+   * - ``reg_*`` inputs, setup and hold
+     - -0.56 to +1.18
+     - -0.67 to +1.10
+   * - ``reg_ack``, ``reg_rdata``, late and early
+     - +0.54 to +1.18
+     - +0.64 to +1.10
+   * - ``scan_in`` setup and hold, ``scan_out`` clock-to-output
+     - -0.43 to +0.52
+     - -0.29 to +0.28
+
+The ports are treated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Compared
+     - Reason
+   * - ``adc_*``, ``ddc_*``, ``reg_*``
+     - yes
+     - functional budgets against their clocks
+   * - ``scan_in``, ``scan_out``
+     - yes
+     - the functional constraints give them budgets on ``clk_core``, and
+       their paths end and start at the same scan flops as in shift
+   * - ``reg_wdata[31]``, ``reg_wdata[30]``
+     - no path
+     - read by no register, so neither side has an arc, and the comparison
+       fails if either gains one
+   * - ``clk_core``, ``clk_reg``
+     - inside every arc
+     - clock pins
+   * - ``rst_core_n``, ``rst_reg_n``
+     - no
+     - asynchronous (see below)
+   * - ``scan_en``
+     - no
+     - held at 0 in the functional mode, so sign-off times no path from it
+
+The reset pins reach only the first stage of the block's synchronizers, and
+sign-off bounds that path inside the block with ``set_max_delay 888.8
+-ignore_clock_latency`` and no hold check. The view states each reset pin as
+an ordinary setup arc against the clock pin, which subtracts the block's
+clock latency to the synchronizer. That arc is correct for a synchronous
+check of the reset's release at the pin, but it is not the block's bound,
+and under ``-ignore_clock_latency`` it would be optimistic by that latency.
+Time your reset tree up to the pins with your own constraints. ``scan_en``
+is written into the view with its case analysis lifted, so its arcs cover
+every scan enable and clock gate of the block. Neither mode of sign-off
+times them together, because the functional mode holds ``scan_en`` at 0 and
+shift holds every scan enable at 1.
+
+``make handoff-compare-broken`` shows the comparison failing on four broken
+copies of the SS view: a setup table shifted by 10 ps, a missing pin, late
+clock-to-output tables that carry the 5% derate already, and parasitics
+other than the sign-off's.
+
+The following are not compared: the TT view, drivers other than
+``BUFx2_ASAP7_75t_L`` and loads other than 4 fF, a derate set on the macro
+instance alone in place of a design-wide one, and the shift mode as a mode.
+The view writer also leaves out every exception with ``-to`` or
+``-through``, which are the functional mode's two clock-crossing bounds
+(``set_max_delay 888.8 -ignore_clock_latency``) and their hold false paths,
+all written to a clock. No compared arc crosses between the clocks, so none
+of them changes. The views hold no shift-mode constraints, which stay in the
+written shift SDC.
 
 Abstract
 --------
@@ -687,10 +766,10 @@ The items below were not checked by the sign-off command or by the project's
 own scripts. The notes of run 09's sign-off report and the sign-off
 command's help texts are the sources.
 
-- The hand-off SPEF views, the TT Liberty view, the shift mode and the
-  ``rst_*`` and scan ports are not compared with the sign-off command's own
-  timing. The SS and FF Liberty views are (Timing views against sign-off,
-  above), and they differ from it as that section lists.
+- The TT Liberty view, the shift mode as a mode and the ``rst_*`` and
+  ``scan_en`` ports are not compared with the sign-off command's own
+  timing. The SS and FF Liberty views are, on every other port, and they
+  agree with it within 1.2 ps (Timing views against sign-off, above).
 - Every figure through an SRAM is an estimate, because the kit's SRAM views
   are abstract and typical only. DRC and LVS take the SRAMs as their LEF pins.
 - Crosstalk. The sign-off command's timing has no coupling between wires,

@@ -23,10 +23,20 @@ foreach ram {fakeram_256x128 fakeram_256x64} {
 }
 read_db $flow_dir/final/$design.odb
 
-# Extract before the constraints are read, because at_mean_arrival measures
-# the clock tree when the SDC is read and needs the routed wires by then
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Load the parasitics before the constraints are read, because
+# at_mean_arrival measures the clock tree when the SDC is read and needs the
+# routed wires by then. Given a sign-off run's parasitics of this layout, the
+# views are timed with them, because the router's own extraction moves some
+# clock-to-output arcs beyond the hand-off comparison's tolerance.
+if {[info exists ::env(VIEW_PARASITICS)]} {
+  set parasitics $::env(VIEW_PARASITICS)/$corner.spef
+  read_spef $parasitics
+  puts "handoff: timed with $parasitics"
+} else {
+  source $platform/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set parasitics ""
+}
 set ::clock_tree_built 1
 
 if {[info exists ::env(VIEW_MODE)]} {
@@ -47,9 +57,13 @@ if {[info exists ::env(VIEW_MODE)]} {
   # view would give the pin no arcs and the integrator could not time it.
   unset_case_analysis [get_ports scan_en]
 
-  # Write the corner's timing view and parasitics
+  # Write the corner's timing view and the parasitics it was timed with
   write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
-  write_spef $folder/${design}_$corner.spef
+  if {$parasitics eq ""} {
+    write_spef $folder/${design}_$corner.spef
+  } else {
+    file copy -force $parasitics $folder/${design}_$corner.spef
+  }
   puts "handoff: wrote the $corner timing view and parasitics"
 
   # Write the abstract and the netlist once, the netlist without the cells

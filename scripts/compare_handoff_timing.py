@@ -10,10 +10,29 @@ import time
 from pathlib import Path
 
 DESIGN = "scioto_bmc"
-PORT_GROUPS = {"adc_*": "clk_core", "ddc_*": "clk_core", "reg_*": "clk_reg"}
+TOP = "scioto_top"
+PORT_GROUPS = {"adc_*": "clk_core", "ddc_*": "clk_core", "reg_*": "clk_reg",
+               "scan_in*": "clk_core", "scan_out*": "clk_core"}
+NOT_COMPARED = {
+    "clk_core": "clock pin, whose latency from the clock source through the top's driver is inside every "
+                "compared clk_core arc",
+    "clk_reg": "clock pin, whose latency from the clock source through the top's driver is inside every "
+               "compared clk_reg arc",
+    "rst_core_n": "asynchronous reset, bounded only inside the block by set_max_delay -ignore_clock_latency "
+                  "to the first synchronizer stage and without hold. The view states that bound as a setup "
+                  "arc against the clock pin, which holds the block's clock latency, so no sign-off path "
+                  "matches it",
+    "rst_reg_n": "asynchronous reset, bounded only inside the block by set_max_delay -ignore_clock_latency "
+                 "to the first synchronizer stages and without hold. The view states that bound as setup "
+                 "arcs against the clock pins, which hold the block's clock latency, so no sign-off path "
+                 "matches them",
+    "scan_en": "held at 0 by case analysis in the functional mode, so sign-off times no path from it. The view "
+               "is written with the case lifted and times it into every scan enable and clock gate, which "
+               "neither mode of sign-off times together",
+}
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--flow", required=True, help="layout folder, e.g. build/flow_timing")
+parser.add_argument("--flow", required=True, help="layout folder, e.g. build/flow_timing13")
 parser.add_argument("--signoff", required=True, help="--out folder of a sign-off run with its slack checks")
 parser.add_argument("--out", required=True, help="folder for this comparison's logs")
 parser.add_argument("--handoff", help="folder of the views (default FLOW/handoff)")
@@ -23,8 +42,10 @@ parser.add_argument("--tolerance", type=float, default=3.0, help="ps")
 parser.add_argument("--no-path", nargs="*", default=[], metavar="PORT",
                     help="ports that no path reaches, which must then have no arc in the view either")
 parser.add_argument("--parasitics", choices=["signoff", "view"], default="signoff",
-                    help="time with the sign-off's SPEF (the comparison) or the view's own (a diagnosis)")
-parser.add_argument("--timing-from", help="earlier --out folder whose timing of the same inputs is read again")
+                    help="time the block with the sign-off's SPEF (the comparison) or the view's own (a diagnosis)")
+parser.add_argument("--any-parasitics", action="store_true",
+                    help="accept views timed with other parasitics than the sign-off's (a diagnosis)")
+parser.add_argument("--timing-from", help="earlier --out folder whose block timing of the same inputs is read again")
 parser.add_argument("--sta", default="sta")
 parser.add_argument("--threads", type=int, default=2)
 parser.add_argument("--timeout", type=int, default=2400, help="seconds for each timing run")
@@ -45,6 +66,17 @@ class Unreadable(Exception):
 
 def say(text):
     print(f"compare_handoff_timing: {text}", flush=True)
+
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def group_of(name):
+    for pattern, clock in PORT_GROUPS.items():
+        if re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name):
+            return clock
+    return None
 
 
 # Liberty reading
@@ -112,79 +144,12 @@ def read_liberty(path):
     return libraries[0]
 
 
-def numbers(text, where):
-    try:
-        return [float(value) for value in text.replace("\\", "").split(",") if value.strip()]
-    except ValueError:
-        raise Unreadable(f"unparsed numbers in {where}: {text[:60]}")
-
-
-class Table:
-    def __init__(self, group, templates, where):
-        name = group.names[0] if group.names else ""
-        template = templates.get(name, Group("scalar", []) if name == "scalar" else None)
-        if template is None:
-            raise Unreadable(f"{where}: no template {group.names}")
-        self.variables = [template.simple.get(f"variable_{n}") for n in (1, 2)]
-        self.variables = [name for name in self.variables if name]
-        self.axes = []
-        for n, name in enumerate(self.variables, 1):
-            source = group.complex.get(f"index_{n}") or template.complex.get(f"index_{n}")
-            if not source:
-                raise Unreadable(f"{where}: no index_{n}")
-            self.axes.append(numbers(source[0], where))
-        rows = [numbers(row, where) for row in group.complex.get("values", [])]
-        if not self.axes:
-            rows = [value for row in rows for value in row]
-            if len(rows) != 1:
-                raise Unreadable(f"{where}: {len(rows)} values in a scalar table")
-        elif len(self.axes) == 1:
-            rows = [value for row in rows for value in row]
-            if len(rows) != len(self.axes[0]):
-                raise Unreadable(f"{where}: {len(rows)} values for {len(self.axes[0])} index points")
-        elif len(self.axes) == 2:
-            if len(rows) != len(self.axes[0]) or any(len(row) != len(self.axes[1]) for row in rows):
-                raise Unreadable(f"{where}: values do not fill the {len(self.axes[0])} x {len(self.axes[1])} table")
-        else:
-            raise Unreadable(f"{where}: table of {len(self.axes)} variables")
-        self.rows = rows
-
-    # Interpolate between the two nearest index points, and extrapolate
-    # linearly beyond the ends as a timer does
-    @staticmethod
-    def segment(axis, value):
-        if len(axis) == 1:
-            return 0, 0, 0.0
-        low = 0
-        while low < len(axis) - 2 and value > axis[low + 1]:
-            low += 1
-        return low, low + 1, (value - axis[low]) / (axis[low + 1] - axis[low])
-
-    def at(self, point):
-        try:
-            values = [point[name] for name in self.variables]
-        except KeyError as missing:
-            raise Unreadable(f"table variable {missing} has no value in this comparison")
-        if not self.axes:
-            return self.rows[0]
-        low, high, part = self.segment(self.axes[0], values[0])
-        if len(self.axes) == 1:
-            return self.rows[low] + part * (self.rows[high] - self.rows[low])
-        column_low, column_high, column_part = self.segment(self.axes[1], values[1])
-
-        def across(row):
-            return row[column_low] + column_part * (row[column_high] - row[column_low])
-        first, second = across(self.rows[low]), across(self.rows[high])
-        return first + part * (second - first)
-
-
-def view_arcs(path):
+def view_pins(path):
     library = read_liberty(path)
     if library.simple.get("time_unit") != "1ps":
         raise Unreadable(f"{path}: time unit {library.simple.get('time_unit')}, not 1ps")
     if library.complex.get("capacitive_load_unit", ["", ""])[:2] != ["1", "fF"]:
         raise Unreadable(f"{path}: load unit {library.complex.get('capacitive_load_unit')}, not 1 fF")
-    templates = {group.names[0]: group for group in library.children("lu_table_template")}
     cells = [cell for cell in library.children("cell") if cell.names == [DESIGN]]
     if len(cells) != 1:
         raise Unreadable(f"{path}: {len(cells)} cells named {DESIGN}")
@@ -192,32 +157,101 @@ def view_arcs(path):
     members = [(pin, None) for pin in cells[0].children("pin")]
     members += [(pin, bus) for bus in cells[0].children("bus") for pin in bus.children("pin")]
     for pin, bus in members:
-        name = pin.names[0]
-        arcs = {}
+        arcs = set()
         for timing in pin.children("timing"):
             kind = timing.simple.get("timing_type", "combinational")
-            related = timing.simple.get("related_pin")
             # The writer puts a clocked output's early times in the group
             # with an sdf_cond and its late times in the one without
             if kind == "rising_edge":
                 kind = "rising_edge early" if "sdf_cond" in timing.simple else "rising_edge late"
-            key = (related, kind)
-            if key in arcs:
-                raise Unreadable(f"{path}: pin {name} has two {kind} groups against {related}")
-            where = f"{path.name} pin {name} {kind}"
-            arcs[key] = {table.kind: Table(table, templates, f"{where} {table.kind}") for table in timing.groups}
+            arcs.add((timing.simple.get("related_pin"), kind))
         direction = pin.simple.get("direction") or (bus.simple.get("direction") if bus else None)
-        try:
-            capacitance = float(pin.simple["capacitance"])
-        except (KeyError, ValueError):
-            raise Unreadable(f"{path}: pin {name} has no capacitance")
-        pins[name] = {"direction": direction, "capacitance": capacitance, "arcs": arcs}
+        pins[pin.names[0]] = {"direction": direction, "arcs": arcs}
     return pins
 
 
-# Static timing of the final netlist
+# Netlist ports, for the inventory and the top-level wrapper
 
-TIMING_SCRIPT = r"""
+def netlist_ports():
+    with open(netlist) as source:
+        head = source.read(200000)
+    body = head.split(";", 1)[1] if ";" in head else ""
+    declared = re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", body, re.M)
+    if not declared:
+        raise Unreadable(f"{netlist}: no port declarations")
+    ports = {}
+    buses = []
+    for direction, high, low, name in declared:
+        buses.append((direction, high, low, name))
+        if high:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    return ports, buses
+
+
+def write_wrapper(buses, pins, path):
+    # Leave a port open where the view lacks its pin, so that the comparison
+    # can name the pin rather than fail on the link
+    names = [name for _, _, _, name in buses]
+    present = [name for direction, high, low, name in buses
+               if all(bit in pins for bit in ([f"{name}[{n}]" for n in range(min(int(high), int(low)),
+                                                                               max(int(high), int(low)) + 1)]
+                                              if high else [name]))]
+    lines = [f"module {TOP} ({', '.join(names)});"]
+    for direction, high, low, name in buses:
+        lines.append(f"  {direction} {f'[{high}:{low}] ' if high else ''}{name};")
+    lines.append(f"  {DESIGN} u_block ({', '.join(f'.{name}({name})' for name in present)});")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+# The integrator's constraints, taken from the block's own
+
+def integration_constraints():
+    text = sdc.read_text()
+    clocks = re.findall(r"^create_clock .*$", text, re.M)
+    uncertainty = re.findall(r"^set_clock_uncertainty .* \[all_clocks\]$", text, re.M)
+    derates = re.findall(r"^set_timing_derate -(?:early|late) [\d.]+ -(?:cell|net)_delay$", text, re.M)
+    driver = re.findall(r"^(?:set_driving_cell .*|set_input_transition [\d.]+) \[all_inputs\]$", text, re.M)
+    load = re.findall(r"^set_load [\d.]+ \[all_outputs\]$", text, re.M)
+    if len(clocks) != 2 or len(uncertainty) != 2 or len(derates) != 4 or len(driver) != 1 or len(load) != 1:
+        raise Unreadable(f"{sdc}: expected two clocks, two uncertainties, four block-wide derates, one driver "
+                         f"on all inputs and one load; found {len(clocks)}, {len(uncertainty)}, {len(derates)}, "
+                         f"{len(driver)} and {len(load)}")
+    return clocks + uncertainty + ["set_propagated_clock [all_clocks]"] + derates + driver + load
+
+
+# Static timing, of the block and of a top level that instantiates its view
+
+REPORT_SCRIPT = r"""
+foreach clock [all_clocks] {
+  puts "@clock [get_name $clock] [join [lmap pin [get_property $clock sources] {get_full_name $pin}]]"
+}
+set ports [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
+puts "@ports [llength $ports]"
+
+# Report the worst path of each port, edge and side
+foreach name $ports {
+  set port [get_ports $name]
+  set direction [get_property $port direction]
+  puts "@port $name $direction"
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      puts "@report $name $edge $side"
+      if {$direction eq "input"} {
+        report_checks -${edge}_from $port -path_delay $side -format full_clock_expanded -fields {slew} -digits 4
+      } else {
+        report_checks -${edge}_to $port -path_delay $side -format full_clock_expanded -fields {slew} -digits 4
+      }
+    }
+  }
+}
+puts "@end"
+"""
+
+BLOCK_SCRIPT = r"""
 foreach library $libraries { read_liberty $library }
 read_verilog $netlist
 link_design scioto_bmc
@@ -246,32 +280,15 @@ foreach name [lrange [split $annotation \n] 1 end] {
   $connected finish
   puts "@unannotated $name $pins"
 }
+""" + REPORT_SCRIPT
 
-# List the clocks' source ports and the compared ports
-foreach clock [all_clocks] {
-  puts "@clock [get_name $clock] [join [lmap pin [get_property $clock sources] {get_full_name $pin}]]"
-}
-set ports [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
-puts "@ports [llength $ports]"
-
-# Report the worst path of each port, edge and side
-foreach name $ports {
-  set port [get_ports $name]
-  set direction [get_property $port direction]
-  puts "@port $name $direction [sta::port_ext_pin_cap $port min] [sta::port_ext_pin_cap $port max]"
-  foreach edge {rise fall} {
-    foreach side {max min} {
-      puts "@report $name $edge $side"
-      if {$direction eq "input"} {
-        report_checks -${edge}_from $port -path_delay $side -format full_clock_expanded -fields {slew} -digits 4
-      } else {
-        report_checks -${edge}_to $port -path_delay $side -format full_clock_expanded -fields {slew} -digits 4
-      }
-    }
-  }
-}
-puts "@end"
-"""
+TOP_SCRIPT = r"""
+foreach library $libraries { read_liberty $library }
+read_verilog $wrapper
+link_design scioto_top
+set_operating_conditions -analysis_type on_chip_variation
+source $constraints
+""" + REPORT_SCRIPT
 
 
 def tcl_list(items):
@@ -305,22 +322,7 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def run_timing(corner, folder):
-    libraries, spef = signoff_inputs(corner)
-    stamp = "".join(f"{digest(path)}  {path}\n" for path in [netlist, spef, sdc, *map(Path, libraries)])
-    log = folder / "sta.log"
-    if arguments.timing_from:
-        earlier = Path(arguments.timing_from) / corner
-        if not (earlier / "inputs.sha256").is_file() or (earlier / "inputs.sha256").read_text() != stamp:
-            raise Unreadable(f"{earlier} was timed from other inputs, or not at all")
-        say(f"{corner}: reading the timing of {earlier}")
-        return (earlier / "sta.log").read_text()
-    (folder / "inputs.sha256").write_text(stamp)
-    script = folder / "sta.tcl"
-    settings = [f"set libraries {tcl_list(libraries)}", f"set netlist {{{netlist}}}", f"set spef {{{spef}}}",
-                f"set sdc {{{sdc}}}", f"set patterns {tcl_list(PORT_GROUPS)}"]
-    script.write_text("\n".join(settings) + "\n" + TIMING_SCRIPT)
-    say(f"{corner}: timing {netlist} with {spef} and {sdc}, log {log}")
+def run_sta(script, log, corner, what):
     started = time.time()
     try:
         with open(log, "w") as sink:
@@ -328,14 +330,59 @@ def run_timing(corner, folder):
                                      "-exit", str(script)], stdout=sink, stderr=subprocess.STDOUT,
                                     timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
-        raise Unreadable(f"{corner}: the timing run took over {arguments.timeout} s")
+        raise Unreadable(f"{corner}: the {what} timing run took over {arguments.timeout} s")
     except OSError as error:
         raise Unreadable(f"{corner}: cannot run {arguments.sta}: {error}")
     text = log.read_text()
     if result.returncode != 0 or "@end" not in text:
-        raise Unreadable(f"{corner}: the timing run ended with code {result.returncode} before its last report; see {log}")
-    say(f"{corner}: timed in {time.time() - started:.0f} s")
+        raise Unreadable(f"{corner}: the {what} timing run ended with code {result.returncode} before its last "
+                         f"report; see {log}")
+    say(f"{corner}: {what} timed in {time.time() - started:.0f} s")
     return text
+
+
+def block_timing(corner, folder):
+    libraries, spef = signoff_inputs(corner)
+    stamp = "".join(f"{digest(path)}  {path}\n" for path in [netlist, spef, sdc, *map(Path, libraries)])
+    stamp += f"{hashlib.sha256((BLOCK_SCRIPT + repr(PORT_GROUPS)).encode()).hexdigest()}  timing script\n"
+    if arguments.timing_from:
+        earlier = Path(arguments.timing_from) / corner
+        if not (earlier / "inputs.sha256").is_file() or (earlier / "inputs.sha256").read_text() != stamp:
+            raise Unreadable(f"{earlier} was timed from other inputs, or not at all")
+        say(f"{corner}: reading the block timing of {earlier}")
+        return (earlier / "sta.log").read_text(), libraries
+    (folder / "inputs.sha256").write_text(stamp)
+    script = folder / "sta.tcl"
+    settings = [f"set libraries {tcl_list(libraries)}", f"set netlist {{{netlist}}}", f"set spef {{{spef}}}",
+                f"set sdc {{{sdc}}}", f"set patterns {tcl_list(PORT_GROUPS)}"]
+    script.write_text("\n".join(settings) + "\n" + BLOCK_SCRIPT)
+    say(f"{corner}: timing the block {netlist} with {spef} and {sdc}, log {folder / 'sta.log'}")
+    return run_sta(script, folder / "sta.log", corner, "block"), libraries
+
+
+def top_timing(corner, folder, view, libraries, buses, pins):
+    wrapper = folder / "top.v"
+    write_wrapper(buses, pins, wrapper)
+
+    # Give each compared port a zero budget against its clock, since every
+    # arc is measured from the external delay
+    delays = []
+    for direction, high, _, name in buses:
+        clock = group_of(name)
+        if clock and direction in ("input", "output"):
+            command = "set_input_delay" if direction == "input" else "set_output_delay"
+            delays.append(f"{command} 0 -clock {clock} [get_ports {{{name}{'[*]' if high else ''}}}]")
+    constraints = folder / "top.sdc"
+    constraints.write_text("\n".join(integration_constraints() + delays) + "\n")
+
+    # Read the view with the corner's cell libraries, which hold the drivers
+    cells = [library for library in libraries if "fakeram" not in Path(library).name]
+    script = folder / "top.tcl"
+    settings = [f"set libraries {tcl_list([*cells, view])}", f"set wrapper {{{wrapper}}}",
+                f"set constraints {{{constraints}}}", f"set patterns {tcl_list(PORT_GROUPS)}"]
+    script.write_text("\n".join(settings) + "\n" + TOP_SCRIPT)
+    say(f"{corner}: timing {view} as a cell of a top level, constraints {constraints}, log {folder / 'top.log'}")
+    return run_sta(script, folder / "top.log", corner, "top-level")
 
 
 ROW = re.compile(r"^\s*((?:-?\d+\.\d+\s+)*-?\d+\.\d+)\s+(?:([\^v])\s+)?(\S.*?)\s*$")
@@ -348,8 +395,7 @@ def rows(lines):
         if not match:
             continue
         values = [float(value) for value in match.group(1).split()]
-        slew = values[0] if len(values) == 3 else None
-        found.append({"slew": slew, "delay": values[-2] if len(values) > 1 else None, "time": values[-1],
+        found.append({"delay": values[-2] if len(values) > 1 else None, "time": values[-1],
                       "edge": match.group(2), "text": match.group(3)})
     return found
 
@@ -361,6 +407,10 @@ def find(section, text, where):
     return matches[-1]
 
 
+# Measure every arc from the ideal clock edge and from the external delay,
+# so that the drivers of the clock and data pins are inside it. The block
+# timing books the wire behind a driven pin into the driver's delay, and the
+# view counts it inside its own arcs, so only their sums can agree.
 def parse_path(text, port, direction, side, sources, where):
     path_type = re.search(r"^Path Type: (\w+)", text, re.M)
     group = re.search(r"^Path Group: (\S+)", text, re.M)
@@ -377,159 +427,154 @@ def parse_path(text, port, direction, side, sources, where):
     launch = rows(lines[:arrival_at[0] + 1])
     capture = rows(lines[arrival_at[0] + 1:required_at[0]])
     clock_port = f"{sources[clock]} (in)"
-    result = {"clock": clock}
     if direction == "input":
         edge_line = capture[0]["text"] if capture else ""
         if edge_line != f"clock {clock} (rise edge)":
             raise Unreadable(f"{where}: captured by '{edge_line}', not a rising edge of {clock}")
-        pin = find(launch, f"{port} (in)", where)
+        find(launch, f"{port} (in)", where)
+        external = find(launch, "input external delay", where)
         clock_pin = find(capture, clock_port, where)
         check = "setup" if side == "max" else "hold"
         library = find(capture, f"library {check} time", where)
         register = [row for row in capture if row["edge"]][-1]
-        uncertainty = [row["delay"] for row in capture if row["text"] == "clock uncertainty"]
-        data = launch[-1]["time"] - pin["time"]
-        latency = register["time"] - clock_pin["time"]
-        if check == "setup":
-            value = data - library["delay"] - latency
-        else:
-            value = latency + library["delay"] - data
-        result.update(kind=check, value=value, data_slew=pin["slew"], clock_slew=clock_pin["slew"],
-                      clock_edge=clock_pin["edge"], uncertainty=uncertainty[0] if uncertainty else 0.0)
+        data = launch[-1]["time"] - external["time"]
+        latency = register["time"] - capture[0]["time"]
+        value = data - library["delay"] - latency if check == "setup" else latency + library["delay"] - data
+        kind = check
     else:
         edge_line = launch[0]["text"] if launch else ""
         if edge_line != f"clock {clock} (rise edge)":
             raise Unreadable(f"{where}: launched by '{edge_line}', not a rising edge of {clock}")
         clock_pin = find(launch, clock_port, where)
         pin = find(launch, f"{port} (out)", where)
-        result.update(kind="rising_edge", value=pin["time"] - clock_pin["time"], clock_slew=clock_pin["slew"],
-                      clock_edge=clock_pin["edge"])
-    if result["clock_slew"] is None or result.get("data_slew", 0.0) is None:
-        raise Unreadable(f"{where}: no slew at a port")
-    if result["clock_edge"] != "^":
-        raise Unreadable(f"{where}: the clock pin switches '{result['clock_edge']}', not rising")
-    return result
+        value = pin["time"] - launch[0]["time"]
+        kind = "rising_edge"
+    if clock_pin["edge"] != "^":
+        raise Unreadable(f"{where}: the clock pin switches '{clock_pin['edge']}', not rising")
+    return {"clock": clock, "kind": kind, "value": value}
 
 
-def read_timing(text, corner):
+def read_timing(text, corner, what):
     sources = {}
     for clock, *ports in (line.split()[1:] for line in text.splitlines() if line.startswith("@clock ")):
         if len(ports) != 1:
-            raise Unreadable(f"{corner}: clock {clock} has sources {ports}, not one port")
+            raise Unreadable(f"{corner} {what}: clock {clock} has sources {ports}, not one port")
         sources[clock] = ports[0]
-    annotation = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", text, re.M)
-    if len(annotation) != 2:
-        raise Unreadable(f"{corner}: no parasitic annotation report in the timing log")
-    listed = re.findall(r"^@unannotated (\S+) (\d+)$", text, re.M)
-    if len(listed) != sum(int(count) for count, _ in annotation):
-        raise Unreadable(f"{corner}: {len(listed)} drivers without parasitics listed, "
-                         f"{'+'.join(count for count, _ in annotation)} counted")
-    loaded = [name for name, pins in listed if int(pins) > 1]
-    if loaded:
-        raise Unreadable(f"{corner}: {len(loaded)} drivers with loads have no parasitics, the first {loaded[0]}")
+    if what == "block":
+        annotation = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", text, re.M)
+        if len(annotation) != 2:
+            raise Unreadable(f"{corner}: no parasitic annotation report in the block timing log")
+        listed = re.findall(r"^@unannotated (\S+) (\d+)$", text, re.M)
+        if len(listed) != sum(int(count) for count, _ in annotation):
+            raise Unreadable(f"{corner}: {len(listed)} drivers without parasitics listed, "
+                             f"{'+'.join(count for count, _ in annotation)} counted")
+        loaded = [name for name, pins in listed if int(pins) > 1]
+        if loaded:
+            raise Unreadable(f"{corner}: {len(loaded)} drivers with loads have no parasitics, the first {loaded[0]}")
     ports = {}
-    blocks = re.split(r"^@", text, flags=re.M)
-    for block in blocks:
+    for block in re.split(r"^@", text, flags=re.M):
         head, _, body = block.partition("\n")
         words = head.split()
         if words[:1] == ["port"]:
-            name, direction, load_min, load_max = words[1:5]
-            ports[name] = {"direction": direction, "load": {"min": float(load_min) * 1e15,
-                                                            "max": float(load_max) * 1e15}, "paths": {}}
+            ports[words[1]] = {"direction": words[2], "paths": {}}
         elif words[:1] == ["report"]:
             name, edge, side = words[1:4]
             port = ports[name]
             for path in re.split(r"^(?=Startpoint: )", body, flags=re.M)[1:]:
-                where = f"{corner} {name} {edge} {side}"
+                where = f"{corner} {what} {name} {edge} {side}"
                 found = parse_path(path, name, port["direction"], side, sources, where)
                 key = (found["clock"], found["kind"], edge, side)
                 if key in port["paths"]:
                     raise Unreadable(f"{where}: two paths of group {found['clock']}")
-                port["paths"][key] = found
-    if "@ports" not in text or not ports:
-        raise Unreadable(f"{corner}: no ports in the timing log")
-    expected = int(re.search(r"^@ports (\d+)", text, re.M).group(1))
-    if expected != len(ports):
-        raise Unreadable(f"{corner}: {len(ports)} of {expected} ports reported")
+                port["paths"][key] = found["value"]
+    counted = re.search(r"^@ports (\d+)", text, re.M)
+    if not counted or not ports:
+        raise Unreadable(f"{corner}: no ports in the {what} timing log")
+    if int(counted.group(1)) != len(ports):
+        raise Unreadable(f"{corner}: {len(ports)} of {counted.group(1)} ports reported in the {what} timing")
     return ports
 
 
 # Comparison
 
-LABELS = {"setup": "setup_rising", "hold": "hold_rising"}
+LABELS = {"setup": "setup", "hold": "hold", "rising_edge": "clock-to-output"}
+VIEW_ARCS = {"setup": "setup_rising", "hold": "hold_rising"}
 
 
-def compare(corner, ports, pins):
+def compare(corner, inventory, block, top, pins):
     results = []
     problems = []
-    for name in sorted(ports, key=lambda text: [int(part) if part.isdigit() else part
-                                                  for part in re.split(r"(\d+)", text)]):
-        port = ports[name]
+    for name in sorted(inventory, key=natural):
+        if name in NOT_COMPARED:
+            results.append((name, None, None, None, None, None, f"NOT COMPARED, {NOT_COMPARED[name]}"))
+            continue
+        clock = group_of(name)
+        if clock is None:
+            problems.append(f"{corner} {name}: neither compared nor explained")
+            continue
+        port = block.get(name)
         pin = pins.get(name)
+        if port is None:
+            problems.append(f"{corner} {name}: not reported by the block timing")
+            continue
         if pin is None:
             problems.append(f"{corner} {name}: no pin in the view")
             continue
         if pin["direction"] != port["direction"]:
             problems.append(f"{corner} {name}: {pin['direction']} in the view, {port['direction']} in the netlist")
             continue
-        expected_clock = next(clock for pattern, clock in PORT_GROUPS.items()
-                              if re.fullmatch(pattern.replace("*", ".*"), name))
+        integrated = top.get(name, {"paths": {}})["paths"]
         if not port["paths"]:
             if name not in arguments.no_path:
                 problems.append(f"{corner} {name}: no path reaches the port in the sign-off timing")
-            elif pin["arcs"]:
+            elif pin["arcs"] or integrated:
                 problems.append(f"{corner} {name}: listed as reached by no path, but the view has arcs")
             else:
-                results.append((name, "-", "-", "-", None, None, None, "SKIP, no path and no arc (listed)"))
+                results.append((name, None, None, None, None, None, "SKIP, no path and no arc (listed)"))
             continue
         if name in arguments.no_path:
             problems.append(f"{corner} {name}: listed as reached by no path, but the timing has paths")
-        used = set()
-        for (clock, kind, edge, side), path in sorted(port["paths"].items()):
-            if clock != expected_clock:
-                problems.append(f"{corner} {name}: a path against {clock}, not {expected_clock}")
+        for key, signed in sorted(port["paths"].items()):
+            path_clock, kind, edge, side = key
+            if path_clock != clock:
+                problems.append(f"{corner} {name}: a path against {path_clock}, not {clock}")
             if kind == "rising_edge":
-                # Add the pin's own capacitance to the load, as a timer does
-                # with a Liberty output pin. The view's load index starts at
-                # that capacitance, which holds the wire inside the block.
-                key = (clock, f"rising_edge {'late' if side == 'max' else 'early'}")
-                table_kind = f"cell_{edge}"
-                point = {"input_net_transition": path["clock_slew"],
-                         "total_output_net_capacitance": port["load"][side] + pin["capacitance"]}
+                needed = (path_clock, f"rising_edge {'late' if side == 'max' else 'early'}")
                 label = f"clock-to-output {side}"
             else:
-                key = (clock, LABELS[kind])
-                table_kind = f"{edge}_constraint"
-                point = {"related_pin_transition": path["clock_slew"], "constrained_pin_transition": path["data_slew"]}
+                needed = (path_clock, VIEW_ARCS[kind])
                 label = kind
-            tables = pin["arcs"].get(key)
-            if tables is None or table_kind not in tables:
-                problems.append(f"{corner} {name}: no {key[1]} {table_kind} against {clock} in the view")
+            if needed not in pin["arcs"]:
+                problems.append(f"{corner} {name}: no {needed[1]} arc against {path_clock} in the view")
                 continue
-            used.add(key)
-            view = tables[table_kind].at(point)
-            difference = view - path["value"]
+            view = integrated.get(key)
+            if view is None:
+                problems.append(f"{corner} {name}: the top level has no {label} {edge} path against {path_clock}")
+                continue
+            difference = view - signed
             verdict = "PASS" if abs(difference) <= tolerance else "FAIL"
-            conditions = ", ".join(f"{value:.2f}" for value in point.values())
-            results.append((name, label, edge, conditions, view, path["value"], difference, verdict))
-        for key in pin["arcs"]:
-            if key not in used and key[1] in ("setup_rising", "hold_rising", "rising_edge late", "rising_edge early"):
-                problems.append(f"{corner} {name}: the view has {key[1]} against {key[0]}, which no path matches")
-        early = [(result[2], result[4]) for result in results if result[0] == name and result[1].endswith(" min")]
-        late = dict((result[2], result[4]) for result in results if result[0] == name and result[1].endswith(" max"))
-        for edge, value in early:
-            if edge in late and value > late[edge] + 1e-6:
-                problems.append(f"{corner} {name}: the view's early {edge} delay {value:.2f} exceeds its late one")
+            results.append((name, label, edge, view, signed, difference, verdict))
+        for key in set(integrated) - set(port["paths"]):
+            problems.append(f"{corner} {name}: the top level has a {LABELS[key[1]]} {key[3]} {key[2]} path "
+                            f"against {key[0]}, which the sign-off timing does not")
+        late = {result[2]: result[3] for result in results if result[0] == name and result[1] == "clock-to-output max"}
+        for result in results:
+            if result[0] == name and result[1] == "clock-to-output min" and result[3] > late.get(result[2], 1e9) + 1e-6:
+                problems.append(f"{corner} {name}: the early {result[2]} clock-to-output {result[3]:.2f} exceeds "
+                                f"the late one")
     return results, problems
 
 
 def main():
     out.mkdir(parents=True, exist_ok=True)
-    say(f"views {handoff}, layout {flow}, sign-off run {signoff}, parasitics from the "
+    say(f"views {handoff}, layout {flow}, sign-off run {signoff}, block parasitics from the "
         f"{'sign-off' if arguments.parasitics == 'signoff' else 'view'}")
+    say("the block is timed as sign-off times it, and the view as a cell of a top level under the block's "
+        "clocks, uncertainties, derates, drivers and loads; each arc runs from the ideal clock edge and the "
+        "external delay, through the drivers, to the check or the port")
     say(f"tolerance {tolerance:g} ps on every arc. It is under half of the 8 ps hold and an eighth of the 25 ps "
         "setup uncertainty that the constraints reserve, so a view within it keeps most of that margin for the "
-        "chip, and it is well above the 0.01 ps rounding of the view's tables")
+        "chip")
     failed = 0
     unreadable = []
     compared = 0
@@ -537,39 +582,54 @@ def main():
         folder = out / corner
         folder.mkdir(parents=True, exist_ok=True)
         try:
-            view_path = handoff / f"{DESIGN}_{corner}.lib"
-            if not view_path.is_file():
-                raise Unreadable(f"{view_path} is missing")
+            view = handoff / f"{DESIGN}_{corner}.lib"
+            if not view.is_file():
+                raise Unreadable(f"{view} is missing")
             database = flow / "final" / f"{DESIGN}.odb"
-            if database.is_file() and view_path.stat().st_mtime < database.stat().st_mtime:
-                raise Unreadable(f"{view_path} is older than {database}: write the views again")
-            say(f"{corner}: reading {view_path}")
-            pins = view_arcs(view_path)
-            ports = read_timing(run_timing(corner, folder), corner)
-            results, problems = compare(corner, ports, pins)
+            if database.is_file() and view.stat().st_mtime < database.stat().st_mtime:
+                raise Unreadable(f"{view} is older than {database}: write the views again")
+            if arguments.parasitics == "signoff" and not arguments.any_parasitics:
+                _, spef = signoff_inputs(corner)
+                copied = handoff / f"{DESIGN}_{corner}.spef"
+                if not copied.is_file() or digest(copied) != digest(spef):
+                    raise Unreadable(f"{corner}: {copied} is not the sign-off's {spef}, so the view was not timed "
+                                     "with the sign-off's parasitics")
+            say(f"{corner}: reading {view}")
+            pins = view_pins(view)
+            inventory, buses = netlist_ports()
+            text, libraries = block_timing(corner, folder)
+            block = read_timing(text, corner, "block")
+            top = read_timing(top_timing(corner, folder, view, libraries, buses, pins), corner, "top-level")
+            results, problems = compare(corner, inventory, block, top, pins)
         except Unreadable as error:
             unreadable.append(str(error))
             say(f"FAIL {error}")
             continue
-        print(f"{'corner':6} {'port':15} {'arc':22} {'edge':4} {'slews, load':20} "
-              f"{'view':>9} {'sign-off':>9} {'diff':>7}  result")
-        for name, label, edge, conditions, view, signed, difference, verdict in results:
-            if view is None:
+        print(f"{'corner':6} {'port':15} {'arc':22} {'edge':4} {'view':>9} {'sign-off':>9} {'diff':>7}  result")
+        for name, label, edge, view_value, signed, difference, verdict in results:
+            if view_value is None:
                 print(f"{corner:6} {name:15} {verdict}")
                 continue
-            print(f"{corner:6} {name:15} {label:22} {edge:4} {conditions:20} {view:9.2f} {signed:9.2f} "
+            print(f"{corner:6} {name:15} {label:22} {edge:4} {view_value:9.2f} {signed:9.2f} "
                   f"{difference:+7.2f}  {verdict}")
         for problem in problems:
             say(f"FAIL {problem}")
-        beyond = [result for result in results if result[7] == "FAIL"]
-        compared += sum(1 for result in results if result[4] is not None)
+        beyond = [result for result in results if result[6] == "FAIL"]
+        compared += sum(1 for result in results if result[3] is not None)
         failed += len(beyond) + len(problems)
+        skipped = sorted({result[0] for result in results if result[3] is None and result[0] in NOT_COMPARED},
+                         key=natural)
+        say(f"{corner}: not compared, with the reason above: {', '.join(skipped)}")
         if beyond:
-            worst = max(beyond, key=lambda result: abs(result[6]))
+            worst = max(beyond, key=lambda result: abs(result[5]))
             say(f"{corner}: {len(beyond)} arcs beyond {tolerance:g} ps, the worst {worst[0]} {worst[1]} {worst[2]} "
-                f"{worst[6]:+.2f} ps")
+                f"{worst[5]:+.2f} ps")
         else:
-            say(f"{corner}: every arc within {tolerance:g} ps")
+            spread = [result[5] for result in results if result[5] is not None]
+            say(f"{corner}: every compared arc within {tolerance:g} ps, view minus sign-off {min(spread):+.2f} to "
+                f"{max(spread):+.2f} ps" if spread else f"{corner}: no arc compared")
+            if not spread:
+                failed += 1
     failed += len(unreadable)
     corners = " and ".join(arguments.corners)
     if failed:
