@@ -930,8 +930,9 @@ only the coefficient update, so the first three figures stand for it too
        and accumulator registers, with soft blockages at the channel mouths.
      - channels of 17 x 84 um at 44% and 28% cell area, no congested gcell
        edge after global routing in either, but each has global-route edges
-       at 100% of their free M3 tracks (318 and 193 full edges); the
-       tightest global-route area lies south of the SRAM row, at (80.9, 25.1)
-       to (83.2, 27.4) um. Release 1.1, run 13: 44% and 29% cell area, no
-       congested edge, most used edges at 100% of free M3 tracks (315 and
-       253 full edges)
+       at 100% of their free M3 tracks (318 and 193 full edges). The
+       tightest area of 4 x 4 gcells in the same global route lies at
+       (49.0, 42.2) to (51.3, 44.5) um, at 70% of its free tracks, and no
+       such area is above 100% (run 21). Release 1.1, run 13: 44% and 29%
+       cell area, no congested edge, most used edges at 100% of free M3
+       tracks (315 and 253 full edges)

@@ -137,9 +137,6 @@ if {[file readable $congestion]} {
   puts "report_risks: FAIL, no congestion report at $congestion and no clean final congestion in the route log"
   exit 1
 }
-if {[regexp {Tightest area ([^\n]*)} $log match tightest]} {
-  puts "channels: tightest global-route area $tightest"
-}
 foreach {match x0 y0 x1 y1} [regexp -all -inline \
   {capacity:\d+ usage:\d+ congestion:\d+\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
   lappend marks [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
@@ -249,6 +246,20 @@ proc channel_edges {route} {
   return $edges
 }
 
+# Read one layer's capacity or usage at every gcell, column by column
+proc grid_values {layer what} {
+  set grid [$::block getGCellGrid]
+  set columns [llength [lindex $::flow_pattern 0]]
+  set rows [llength [lindex $::flow_pattern 1]]
+  set values {}
+  for {set x 0} {$x < $columns} {incr x} {
+    for {set y 0} {$y < $rows} {incr y} {
+      lappend values [$grid get$what $layer $x $y]
+    }
+  }
+  return $values
+}
+
 # The grid counts the tracks that obstructions and pin access take as usage,
 # so an edge under a power strap or along an SRAM reads full with no wire on
 # it. Route once with every signal net marked special, which the router
@@ -267,6 +278,10 @@ if {[catch {global_route -allow_congestion} message]} {
   exit 1
 }
 set obstructed [channel_edges "global route with no nets"]
+set blockage {}
+foreach layer $layers {
+  dict set blockage [$layer getName] [grid_values $layer Usage]
+}
 foreach net $marked {
   $net clearSpecial
 }
@@ -280,6 +295,88 @@ if {[catch {global_route -allow_congestion -verbose} message]} {
 set routed [channel_edges "global route"]
 puts [format "channels: global route took %d s on the flow's grid of %d x %d gcells" \
   [expr {[clock seconds] - $start}] [llength [lindex $flow_pattern 0]] [llength [lindex $flow_pattern 1]]]
+
+# Sum the free tracks and the wire on them at each gcell over all layers
+set columns [llength [lindex $flow_pattern 0]]
+set rows [llength [lindex $flow_pattern 1]]
+set free_sum [lrepeat [expr {$columns * $rows}] 0]
+set wire_sum $free_sum
+foreach layer $layers {
+  set index 0
+  foreach capacity [grid_values $layer Capacity] usage [grid_values $layer Usage] \
+      blocked [dict get $blockage [$layer getName]] {
+    if {$capacity > $blocked} {
+      lset free_sum $index [expr {[lindex $free_sum $index] + $capacity - $blocked}]
+    }
+    if {$usage > $blocked} {
+      lset wire_sum $index [expr {[lindex $wire_sum $index] + $usage - $blocked}]
+    }
+    incr index
+  }
+}
+
+# Find the tightest area of 4 x 4 gcells anywhere on the die, from running
+# sums along each column and then across the columns
+set span 4
+set windows {}
+for {set x 0} {$x < $columns} {incr x} {
+  set free_run 0
+  set wire_run 0
+  set column {}
+  for {set y 0} {$y < $rows} {incr y} {
+    set index [expr {$x * $rows + $y}]
+    set free_run [expr {$free_run + [lindex $free_sum $index]}]
+    set wire_run [expr {$wire_run + [lindex $wire_sum $index]}]
+    if {$y >= $span} {
+      set index [expr {$index - $span}]
+      set free_run [expr {$free_run - [lindex $free_sum $index]}]
+      set wire_run [expr {$wire_run - [lindex $wire_sum $index]}]
+    }
+    if {$y >= $span - 1} {
+      lappend column [list $free_run $wire_run]
+    }
+  }
+  lappend windows $column
+}
+set tightest {}
+set areas 0
+set over 0
+for {set x 0} {$x <= $columns - $span} {incr x} {
+  for {set y 0} {$y <= $rows - $span} {incr y} {
+    set free 0
+    set wire 0
+    for {set step 0} {$step < $span} {incr step} {
+      lassign [lindex $windows [expr {$x + $step}] $y] column_free column_wire
+      set free [expr {$free + $column_free}]
+      set wire [expr {$wire + $column_wire}]
+    }
+    if {$free == 0 && $wire == 0} {
+      continue
+    }
+    incr areas
+    set share [expr {$free > 0 ? double($wire) / $free : Inf}]
+    if {$share > 1} {
+      incr over
+    }
+    if {$tightest eq "" || $share > [lindex $tightest 0]
+        || ($share == [lindex $tightest 0] && $wire > [lindex $tightest 1])} {
+      set tightest [list $share $wire $free $x $y]
+    }
+  }
+}
+if {$tightest eq ""} {
+  puts "report_risks: FAIL, no area of the die holds a free track or any wire after the global route"
+  exit 1
+}
+lassign $tightest share wire free x y
+if {$wire == 0} {
+  puts "report_risks: FAIL, the global route put no wire anywhere on the die"
+  exit 1
+}
+puts [format "channels: tightest global-route area (%.1f, %.1f) - (%.1f, %.1f) um, %.0f%% of its free tracks (%.0f of %.0f), %d of %d areas of %d x %d gcells above 100%%" \
+  [expr {[lindex $grid_x $x] / double($dbu)}] [expr {[lindex $grid_y $y] / double($dbu)}] \
+  [expr {[lindex $grid_x $x+$span] / double($dbu)}] [expr {[lindex $grid_y $y+$span] / double($dbu)}] \
+  [expr {100 * $share}] $wire $free $over $areas $span $span]
 
 foreach box $boxes {
   lassign $box name left bottom right top

@@ -82,9 +82,22 @@ fi
 make_copy no_tracks grep -v '^TRACKS' "$source_def"
 run_report no_tracks "the routing layers cannot be set"
 
-if (( attempted == 4 && caught == attempted )); then
+# List every signal net as a special net as well, which the router leaves
+# out, so that its global route puts no wire on the die
+make_copy special_nets awk 'NR == FNR {
+    if ($1 == "NETS") inside = 1
+    else if ($1 == "END" && $2 == "NETS") inside = 0
+    else if (inside && $1 == "-") names[++count] = $2
+    next
+  }
+  $1 == "SPECIALNETS" { print "SPECIALNETS", $2 + count, ";"; next }
+  $1 == "END" && $2 == "SPECIALNETS" { for (i = 1; i <= count; i++) print "    - " names[i] " ;" }
+  { print }' "$source_def" "$source_def"
+run_report special_nets "the global route put no wire anywhere on the die"
+
+if (( attempted == 5 && caught == attempted )); then
   echo "risks-broken: PASS, the report failed on all $caught bad copies"
 else
-  echo "risks-broken: FAIL, $caught of 4 bad copies caught"
+  echo "risks-broken: FAIL, $caught of 5 bad copies caught"
   exit 1
 fi
