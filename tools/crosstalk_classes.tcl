@@ -121,11 +121,16 @@ proc time_without_coupling {} {
 read_db $flow_dir/final/$design.odb
 source $::env(ROUTER_SETTINGS)
 set ::clock_tree_built 1
+
+# Extract before the constraints are read, because the port budgets take
+# their reference register from the clock arrivals at that moment, and
+# sign-off chooses it on extracted wires
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
 read_constraints
 
 # Time with coupling
 time_with_coupling
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_slack "final with coupling"
 progress "timed $flow_dir/final/$design.odb with coupling"
