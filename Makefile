@@ -144,34 +144,107 @@ ci:
 	scripts/run_ci.sh
 
 # ---------------------------------------------------------------------------
-# Whole sign-off of all four releases and the project's own scripts on each
-# layout. Release 1.0 is built first. Its sign-off then runs on one lane of
-# CPUs while the three ECOs are built and their sources patched on the
-# others, and the ECO releases follow on the three lanes. Every step runs,
-# each release's output goes to a log of its own, and the target fails at
-# the end if any of them failed.
+# Sign-off of the current release, 1.3, in whole with the project's scripts.
+# Releases 1.0 to 1.2 are built again and held to the files that their own
+# sign-off runs judged (runs/judged.sha256), so their layout checks are not
+# repeated, and their function checks run on the last three CPUs. The
+# sign-off command counts more cores than a lane has, because it starts the
+# testbench's long model builds only while a counted core is free, and with
+# fewer they run one after another.
+# Every step runs, each lane's output goes to a log of its own, and the
+# target fails at the end if any of them failed.
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_JOBS ?=
 SIGNOFF_J = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 SIGNOFF_BUILT := -o gds -o eco -o eco-timing -o eco-timing13
+SIGNOFF_LANES := release_1.3 older_releases
+RELEASE13_CPUS ?= 0-11
+OLDER_CPUS ?= 12-14
 
-signoff: gds
+.PHONY: signoff signoff-all signoff-older judged-record rebuilt-check
+
+signoff: eco-tb
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	lane() { \
 	  cpus=$$1; name=$$2; shift 2; \
 	  echo "signoff: $$name started at $$(date +%H:%M:%S) on CPUs $$cpus"; \
+	  SECONDS=0; \
+	  taskset -c $$cpus "$$@" BACKEND_CPUS=$$cpus FLOORPLAN_CPUS=$$cpus RISKS_CPUS=$$cpus XTALK_CLASSES_CPUS=$$cpus \
+	    COMPARE_CPUS=$$cpus UPDATE_CPUS=$$cpus COEF_READ_CPUS=$$cpus > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
+	  result=$$?; \
+	  echo "signoff: $$name ended at $$(date +%H:%M:%S) after $$((SECONDS / 60)) min with status $$result"; \
+	  return $$result; \
+	}; \
+	lane $(RELEASE13_CPUS) builds $(MAKE) --no-print-directory gds eco-timing13 eco-sources eco-timing-sources \
+	  eco-timing13-sources || status=1; \
+	lane $(RELEASE13_CPUS) release_1.3 $(MAKE) --no-print-directory signoff-timing13 $(SIGNOFF_BUILT) \
+	  SIGNOFF_JOBS=12 & current=$$!; \
+	lane $(OLDER_CPUS) older_releases $(MAKE) --no-print-directory signoff-older $(SIGNOFF_BUILT) || status=1; \
+	wait $$current || status=1; \
+	for name in builds $(SIGNOFF_LANES); do \
+	  echo "== $$name"; \
+	  grep -hE '^SIGNOFF |^[a-z0-9-]+: (PASS|FAIL|OPEN)' $(SIGNOFF_LOGS)/$$name.log; \
+	done; \
+	echo "signoff: $$( ((status)) && echo FAIL || echo PASS ), logs in $(SIGNOFF_LOGS)"; \
+	exit $$status
+
+# Releases 1.0 to 1.3 rebuilt against the files that their sign-off runs
+# judged, then the function checks of releases 1.0 to 1.2, one after the other
+signoff-older:
+	status=0; \
+	$(MAKE) --no-print-directory rebuilt-check || status=1; \
+	for config in $(DESIGN) $(DESIGN)_eco $(DESIGN)_timing; do \
+	  $(PINNED) signoff run signoff/$$config.toml -j 12 --only lock,design,bench,coverage,mutants \
+	    --out build/signoff-$$config-function 2>&1 | tail -12 || status=1; \
+	done; \
+	exit $$status
+
+# Hold each layout's final DEF, GDS and netlists to the files that its
+# release's sign-off judged
+JUDGED := runs/judged.sha256
+JUDGED_FLOWS ?= build/flow build/flow_eco build/flow_timing build/flow_timing13
+JUDGED_FILES = $(foreach flow,$(JUDGED_FLOWS),$(flow)/final/$(DESIGN).def $(flow)/final/$(DESIGN).gds \
+  $(flow)/final/$(DESIGN).v $(flow)/synth/$(DESIGN).v)
+
+rebuilt-check:
+	@status=0; \
+	for file in $(JUDGED_FILES); do \
+	  judged=$$(awk -v file=$$file '$$2 == file {print $$1}' $(JUDGED)); \
+	  if [ -z "$$judged" ]; then echo "rebuilt-check: FAIL, $$file is not in $(JUDGED)"; status=1; continue; fi; \
+	  if [ ! -f $$file ]; then echo "rebuilt-check: FAIL, $$file was not built"; status=1; continue; fi; \
+	  built=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$built" = "$$judged" ]; then echo "rebuilt-check: same  $$file  $${built:0:16}"; \
+	  else echo "rebuilt-check: FAIL, $$file is $${built:0:16}, judged $${judged:0:16}"; status=1; fi; \
+	done; \
+	echo "rebuilt-check: $$( ((status)) && echo FAIL || echo PASS ) on $(JUDGED_FLOWS)"; \
+	exit $$status
+
+# Write the record from the layouts as built, once their sign-off runs passed
+judged-record:
+	{ echo "# Files that the sign-off runs of the releases judged: final DEF, GDS and"; \
+	  echo "# netlist, and the synthesized netlist. Written by make judged-record."; \
+	  sha256sum $(JUDGED_FILES); } > $(JUDGED)
+
+# Whole sign-off of releases 1.0 to 1.3 and the project's own scripts on each
+# layout. Release 1.0 is built first. Its sign-off then runs on one lane of
+# CPUs while the three ECOs are built and their sources patched on the
+# others, and the ECO releases follow on the three lanes.
+signoff-all: gds
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	lane() { \
+	  cpus=$$1; name=$$2; shift 2; \
+	  echo "signoff-all: $$name started at $$(date +%H:%M:%S) on CPUs $$cpus"; \
 	  $(MAKE) --no-print-directory "$$@" $(SIGNOFF_BUILT) BACKEND_CPUS=$$cpus FLOORPLAN_CPUS=$$cpus \
 	    XTALK_CLASSES_CPUS=$$cpus SIGNOFF_JOBS=5 > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
 	  result=$$?; \
-	  echo "signoff: $$name ended at $$(date +%H:%M:%S) with status $$result"; \
+	  echo "signoff-all: $$name ended at $$(date +%H:%M:%S) with status $$result"; \
 	  return $$result; \
 	}; \
 	lane 0-4 release_1.0 signoff-release10 & first=$$!; \
-	echo "signoff: ECO builds started at $$(date +%H:%M:%S)"; \
 	$(MAKE) --no-print-directory eco-timing13 eco-sources eco-timing-sources eco-timing13-sources BACKEND_CPUS=5-14 \
-	  > $(SIGNOFF_LOGS)/eco_builds.log 2>&1 || { status=1; echo "signoff: FAIL, the ECO builds; see $(SIGNOFF_LOGS)/eco_builds.log"; }; \
-	echo "signoff: ECO builds ended at $$(date +%H:%M:%S)"; \
+	  > $(SIGNOFF_LOGS)/eco_builds.log 2>&1 || { status=1; echo "signoff-all: FAIL, the ECO builds; see $(SIGNOFF_LOGS)/eco_builds.log"; }; \
 	lane 10-14 release_1.3 signoff-timing13 & fourth=$$!; \
 	lane 5-9 release_1.1 signoff-eco & second=$$!; \
 	wait $$first || status=1; \
@@ -183,7 +256,7 @@ signoff: gds
 	  echo "== $$name"; \
 	  grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL|OPEN)' $(SIGNOFF_LOGS)/$$name.log; \
 	done; \
-	echo "signoff: $$( ((status)) && echo FAIL || echo PASS ), logs in $(SIGNOFF_LOGS)"; \
+	echo "signoff-all: $$( ((status)) && echo FAIL || echo PASS ), logs in $(SIGNOFF_LOGS)"; \
 	exit $$status
 
 # Whole sign-off of release 1.0's routed layout and the project's scripts on it

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+SECONDS=0
 
 # Run one step, log it and count it
 step() {
@@ -24,8 +25,6 @@ step() {
   fi
 }
 
-mkdir -p build/ci
-
 # Count a background step once it ends
 collect() {
   local name=$1 pid=$2
@@ -40,29 +39,55 @@ collect() {
   fi
 }
 
-# Model checks and the committed vectors of both releases
-step model make model
-step cases make cases-check
-step eco-cases make eco-cases-check
+mkdir -p build/ci
 
-# Sign-off function checks of release 1.0 and of the newest release, beside
-# the layout flow. Those of releases 1.1 and 1.2 run in make signoff.
+# Split the CPUs of this run into a lane for the function checks and one for
+# the other steps. The function lane takes the last four CPUs, or three on a
+# machine of fewer than twelve.
+cpus=($(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))'))
+if (( ${#cpus[@]} < 5 )); then
+  echo "ci: FAIL, ${#cpus[@]} CPUs given, and the lanes need five at least"
+  exit 1
+fi
+width=$(( ${#cpus[@]} >= 12 ? 4 : 3 ))
+rest=("${cpus[@]:0:${#cpus[@]}-width}")
+function_cpus=$(IFS=,; echo "${cpus[*]: -width}")
+other_cpus=$(IFS=,; echo "${rest[*]}")
+others=(taskset -c "$other_cpus")
+
+# Keep the steps that pin themselves on the other lane
+export FLOORPLAN_CPUS=$(IFS=,; echo "${rest[*]:0:4}")
+export UPDATE_CPUS=${rest[-1]}
+export COEF_READ_CPUS=${rest[-1]}
+echo "ci: function checks on CPUs $function_cpus, other steps on CPUs $other_cpus"
+
+# Sign-off function checks of release 1.0, beside the other steps. Those of
+# releases 1.1 to 1.3 compile a testbench whose model takes over 20 minutes
+# to build, so they run in make signoff. Count twelve cores for the sign-off
+# command, although the lane has fewer: it starts a model build only while a
+# counted core is free, and with fewer than nine the bench, coverage and
+# mutant builds run one after another.
 echo "ci: function started at $(date +%H:%M:%S)"
-make function > build/ci/function.log 2>&1 &
+taskset -c "$function_cpus" signoff run signoff/scioto_bmc.toml -j 12 \
+  --only lock,design,bench,coverage,mutants --out build/signoff-function \
+  > build/ci/function.log 2>&1 &
 function_pid=$!
-step eco-timing13-sources make eco-timing13-sources
-echo "ci: eco-timing13-function started at $(date +%H:%M:%S)"
-make eco-timing13-function > build/ci/eco-timing13-function.log 2>&1 &
-eco_timing13_function_pid=$!
-step update-sequences make update-sequences
-step coef-read make coef-read
-step lockstep make lockstep
-step flow make flow-ci
-step early make early
+
+# Model checks, vectors, simulations and the layout flow
+step model "${others[@]}" make model
+step cases "${others[@]}" make cases-check
+step eco-cases "${others[@]}" make eco-cases-check
+step eco-timing13-sources "${others[@]}" make eco-timing13-sources
+step timing13-design "${others[@]}" signoff run signoff/scioto_bmc_timing13.toml --only lock,design \
+  --out build/signoff-timing13-design
+step update-sequences "${others[@]}" make update-sequences
+step coef-read "${others[@]}" make coef-read
+step lockstep "${others[@]}" make lockstep
+step flow "${others[@]}" make flow-ci
+step early "${others[@]}" make early
 
 collect function $function_pid
-collect eco-timing13-function $eco_timing13_function_pid
 
 echo "ci: failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
