@@ -10,7 +10,8 @@ BACKEND_ROUTER := ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
   $(PINNED) laypnr -threads $(BACKEND_THREADS) -no_splash -exit
 BACKEND_OPENROAD := QT_QPA_PLATFORM=offscreen \
   $(PINNED) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
-BACKEND_SCRIPTS := constraints/func.sdc flow/backend.tcl $(ROUTER_SETTINGS)
+BACKEND_SCRIPTS := $(FUNC_SDC) flow/backend.tcl $(ROUTER_SETTINGS) \
+  $(if $(FLOW_SETTINGS),$(sort $(wildcard $(dir $(FLOW_SETTINGS))*.tcl)))
 PYTHON ?= python3
 
 .PHONY: cts route finish gds pictures signoff-quick signoff-full
@@ -68,10 +69,11 @@ signoff-full: $(FLOW)/final/$(DESIGN).gds
 # SDC of the final stage is left out, because it derates an SRAM library that
 # the design does not use and an integrator's timer cannot find.
 .PHONY: handoff
-handoff: $(FLOW)/final/$(DESIGN).gds flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+handoff: $(FLOW)/final/$(DESIGN).gds flow/handoff.tcl $(FUNC_SDC) constraints/shift.sdc
 	mkdir -p $(FLOW)/handoff/inputs
 	rm -f $(FLOW)/handoff/view.sdc $(FLOW)/handoff/$(DESIGN).sdc
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW)/handoff/inputs/
+	cp $(FUNC_SDC) $(FLOW)/handoff/inputs/func.sdc
+	cp constraints/shift.sdc $(FLOW)/handoff/inputs/
 	grep -v set_driving_cell $(FLOW)/handoff/inputs/func.sdc > $(FLOW)/handoff/inputs/view.sdc
 	sha256sum $(FLOW)/handoff/inputs/*.sdc | tee $(FLOW)/handoff/inputs/sha256.txt
 	for corner in SS TT FF; do \

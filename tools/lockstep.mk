@@ -18,6 +18,7 @@ LOCKSTEP_COPY := python3 $(CURDIR)/tests/lockstep/copy_release.py --rtl $(CURDIR
 LOCKSTEP_PATCHES_1.1 := eco/rtl.patch
 LOCKSTEP_PATCHES_1.2 := eco/rtl.patch eco/timing.patch
 LOCKSTEP_PATCHES_1.3 := eco/rtl.patch eco/timing.patch eco/timing13.patch
+LOCKSTEP_PATCHES_sg2 := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/sg2.patch
 
 .PHONY: lockstep lockstep-1.2 lockstep-1.3 lockstep-pair lockstep-broken
 
@@ -60,7 +61,7 @@ lockstep-pair:
 	cd $(LOCKSTEP_PAIR_DIR) && SECONDS=0 && status=0; \
 	timeout $(LOCKSTEP_TIMEOUT) taskset -c $(LOCKSTEP_PAIR_CPUS) $(LOCKSTEP_SIM) $(LOCKSTEP_FILES) ref/ref_*.sv dut/dut_*.sv \
 	  $(LOCKSTEP_BENCH) --top lockstep_tb --seed $(LOCKSTEP_SEED) +seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_PAIR_CYCLES) \
-	  +pair=1.1/$(LOCKSTEP_PAIR_NAME) $(if $(filter 1.3,$(LOCKSTEP_PAIR)),+coef_ack_late) 2>&1 | tee sim.log || status=1; \
+	  +pair=1.1/$(LOCKSTEP_PAIR_NAME) $(if $(filter 1.3 sg2,$(LOCKSTEP_PAIR)),+coef_ack_late) 2>&1 | tee sim.log || status=1; \
 	grep -q '^lockstep [^ ]*: PASS' sim.log || status=1; \
 	echo "lockstep: $$( ((status)) && echo FAIL || echo PASS ), release 1.1 against $(LOCKSTEP_PAIR_NAME), seed $(LOCKSTEP_SEED), $(LOCKSTEP_PAIR_CYCLES) cycles, $$SECONDS s" \
 	  | tee result.txt; \

@@ -25,7 +25,7 @@ endef
 FORCE:
 
 # Synthesis, from a copy of the RTL that the equivalence check reads too
-$(FLOW)/synth/inputs.sha256: $(RTL) constraints/func.sdc $(SYNTH_SCRIPT) FORCE
+$(FLOW)/synth/inputs.sha256: $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) FORCE
 	$(stamp)
 
 $(FLOW)/synth/$(DESIGN).v: $(FLOW)/synth/inputs.sha256
@@ -52,6 +52,13 @@ $(FLOW)/place/inputs.sha256: $(FLOW)/global/$(DESIGN).def $(FLOW_SCRIPTS) flow/p
 
 $(FLOW)/place/$(DESIGN).def: $(FLOW)/place/inputs.sha256
 	FLOW_DIR=$(FLOW) $(ROUTER) -log $(@D)/place.log flow/place.tcl > /dev/null
+
+# Worst paths of a placed stage by the router's own timing, for judging a
+# layout before it is routed
+.PHONY: placed-paths
+placed-paths: $(FLOW)/$(STAGE)/$(DESIGN).def
+	FLOW_DIR=$(FLOW) STAGE=$(STAGE) $(ROUTER) -log $(FLOW)/$(STAGE)/paths.log scripts/report_paths.tcl > /dev/null
+	grep -A3 "^report_paths\|^worst slack\|^tns" $(FLOW)/$(STAGE)/paths.log | head -20
 
 # Equivalence of a stage's netlist to the RTL that synthesis read, in two
 # proofs. The netlist from just before the register copies is proved against
