@@ -6,9 +6,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # Layout builds go to build/flow, and those of another TERMS to a folder of their own
 FLOW ?= build/flow$(if $(filter-out 4,$(TERMS)),/terms$(TERMS))
+
+# Functional constraints and flow settings of the build. Speed grade 2 names
+# its own.
+FUNC_SDC ?= constraints/func.sdc
+FLOW_SETTINGS ?=
+export FUNC_SDC
+ifneq ($(FLOW_SETTINGS),)
+export FLOW_SETTINGS
+endif
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_SCRIPTS := constraints/func.sdc flow/setup.tcl flow/scan.tcl flow/clone.tcl \
-  $(sort $(wildcard flow/$(DESIGN)/*.tcl))
+FLOW_SCRIPTS := $(FUNC_SDC) flow/setup.tcl flow/scan.tcl flow/clone.tcl \
+  $(sort $(wildcard flow/$(DESIGN)/*.tcl)) $(if $(FLOW_SETTINGS),$(sort $(wildcard $(dir $(FLOW_SETTINGS))*.tcl)))
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: synth floorplan global place flow-ci
@@ -27,6 +36,7 @@ include tools/lockstep.mk
 include tools/coef_read.mk
 include tests/proof/proof.mk
 include tests/handoff/compare.mk
+include tests/sg2/sg2.mk
 
 synth: $(FLOW)/synth/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).def
@@ -144,21 +154,24 @@ ci:
 	scripts/run_ci.sh
 
 # ---------------------------------------------------------------------------
-# Sign-off of the current release, 1.3, in whole with the project's scripts.
-# Releases 1.0 to 1.2 are built again and held to the files that their own
-# sign-off runs judged (runs/judged.sha256), so their layout checks are not
-# repeated, and their function checks run on the last three CPUs. The
-# sign-off command counts more cores than a lane has, because it starts the
-# testbench's long model builds only while a counted core is free, and with
-# fewer they run one after another.
+# Sign-off of the two current releases, 1.3 for speed grade 1 and the speed
+# grade 2 build, each in whole with the project's scripts, on lanes of six
+# CPUs. Releases 1.0 to 1.2 are built again and held to the files that their
+# own sign-off runs judged (runs/judged.sha256), so their layout checks are
+# not repeated, and their function checks run on the last three CPUs. The
+# grade is built and signed off from the start, beside the builds of speed
+# grade 1. The sign-off command counts ten cores in each lane, because it
+# starts the testbench's long model builds only while a counted core is
+# free, and with fewer they run one after another.
 # Every step runs, each lane's output goes to a log of its own, and the
 # target fails at the end if any of them failed.
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_JOBS ?=
 SIGNOFF_J = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 SIGNOFF_BUILT := -o gds -o eco -o eco-timing -o eco-timing13
-SIGNOFF_LANES := release_1.3 older_releases
-RELEASE13_CPUS ?= 0-11
+SIGNOFF_LANES := release_1.3 speed_grade_2 older_releases
+RELEASE13_CPUS ?= 0-5
+SG2_CPUS ?= 6-11
 OLDER_CPUS ?= 12-14
 
 .PHONY: signoff signoff-all signoff-older judged-record rebuilt-check
@@ -176,17 +189,20 @@ signoff: eco-tb
 	  echo "signoff: $$name ended at $$(date +%H:%M:%S) after $$((SECONDS / 60)) min with status $$result"; \
 	  return $$result; \
 	}; \
+	lane $(SG2_CPUS) speed_grade_2 $(MAKE) --no-print-directory signoff-sg2 SIGNOFF_JOBS=10 & grade=$$!; \
 	lane $(RELEASE13_CPUS) builds $(MAKE) --no-print-directory gds eco-timing13 eco-sources eco-timing-sources \
 	  eco-timing13-sources || status=1; \
 	lane $(RELEASE13_CPUS) release_1.3 $(MAKE) --no-print-directory signoff-timing13 $(SIGNOFF_BUILT) \
-	  SIGNOFF_JOBS=12 & current=$$!; \
+	  SIGNOFF_JOBS=10 & current=$$!; \
 	lane $(OLDER_CPUS) older_releases $(MAKE) --no-print-directory signoff-older $(SIGNOFF_BUILT) || status=1; \
 	wait $$current || status=1; \
+	wait $$grade || status=1; \
 	for name in builds $(SIGNOFF_LANES); do \
 	  echo "== $$name"; \
 	  grep -hE '^SIGNOFF |^[a-z0-9-]+: (PASS|FAIL|OPEN)' $(SIGNOFF_LOGS)/$$name.log; \
 	done; \
-	echo "signoff: $$( ((status)) && echo FAIL || echo PASS ), logs in $(SIGNOFF_LOGS)"; \
+	open=$$(cat $(SIGNOFF_LOGS)/*.log | grep -cE '^SIGNOFF OPEN|^[a-z0-9-]+: OPEN'); \
+	echo "signoff: $$( ((status)) && echo FAIL || echo PASS )$$( ((open)) && echo ", with $$open verdicts open on signoff/pending"), logs in $(SIGNOFF_LOGS)"; \
 	exit $$status
 
 # Releases 1.0 to 1.3 rebuilt against the files that their sign-off runs
@@ -545,3 +561,113 @@ check-handoff-broken: $(FLOW)/final/$(DESIGN).def $(FLOW)/final/$(DESIGN).gds
 	HANDOFF=$(HANDOFF) HANDOFF_BROKEN=$(CHECKS)/handoff_broken PYTHON=$(PYTHON) tests/handoff/broken.sh \
 	  FLOW=$(FLOW) BACKEND_CPUS=$(BACKEND_CPUS) \
 	  -o $(FLOW)/final/$(DESIGN).def -o $(FLOW)/final/$(DESIGN).gds
+
+# ---------------------------------------------------------------------------
+# Speed grade 2: release 1.3's RTL with the grade's timing patch, laid out
+# anew at 846.5 ps with its own constraints, floorplan and router settings
+SG2_FLOW := build/flow_sg2
+SG2_DIR := build/sg2
+SG2_PATCH := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/sg2.patch
+SG2 = FLOW=$(SG2_FLOW) FUNC_SDC=constraints/sg2/func.sdc FLOW_SETTINGS=flow/sg2/settings.tcl \
+  SYNTH_SCRIPT=tools/synth_sg2.tcl ROUTER_SETTINGS=tools/router_settings_sg2.tcl RTL="$$(echo $(SG2_DIR)/rtl/*.sv)"
+SG2_SIGNOFF := build/signoff-sg2
+SG2_CHECKS := build/checks/sg2
+SG2_FINAL := $(SG2_FLOW)/final/$(DESIGN)
+
+.PHONY: sg2-rtl sg2-sources sg2-place sg2-cts sg2 sg2-function sg2-equivalence
+.PHONY: signoff-sg2 signoff-sg2-full signoff-sg2-record handoff-sg2 crosstalk-sg2
+sg2-rtl:
+	$(MAKE) --no-print-directory eco-rtl ECO_DIR=$(SG2_DIR) ECO_FLOW=$(SG2_FLOW) ECO_PATCH="$(SG2_PATCH)"
+
+sg2-sources: sg2-rtl eco-tb
+
+sg2-place: sg2-rtl
+	$(MAKE) --no-print-directory place $(SG2)
+
+sg2-cts: sg2-place
+	$(MAKE) --no-print-directory cts $(SG2)
+
+sg2: sg2-cts
+	$(MAKE) --no-print-directory gds $(SG2)
+
+# The grade's RTL with release 1.1's testbench unchanged
+sg2-function: sg2-sources
+	signoff run signoff/$(DESIGN)_sg2.toml --only lock,design,bench,coverage,mutants --out build/signoff-sg2-function
+
+# Equivalence of the placed netlist to the grade's RTL
+sg2-equivalence: sg2-place
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=place $(SG2)
+
+# The coupling estimate of the grade by class. A miss fails unless
+# signoff/pending lists it, as for release 1.3.
+crosstalk-sg2:
+	$(MAKE) --no-print-directory crosstalk-timing XTALK_NEWEST=$(SG2_FLOW) $(SG2)
+
+# Whole sign-off of the grade and the project's scripts on its layout
+signoff-sg2: sg2
+	status=0; \
+	$(MAKE) signoff-sg2-full || status=1; \
+	$(MAKE) handoff-compare-sg2 COMPARE_SIGNOFF=$(SG2_SIGNOFF) COMPARE_CPUS=$(BACKEND_CPUS) \
+	  COMPARE_THREADS=$(BACKEND_THREADS) || status=1; \
+	$(MAKE) lef-compare-sg2 || status=1; \
+	$(MAKE) lockup-links LOCKUP_DEF=$(SG2_FINAL).def LOCKUP_SPEF=$(SG2_SIGNOFF)/parasitics \
+	  LOCKUP_DIR=$(SG2_CHECKS)/lockup_links || status=1; \
+	mkdir -p $(SG2_CHECKS); \
+	if grep -q '^$(DESIGN)_sg2:power' signoff/pending; then \
+	  echo "power-breakdown: OPEN, the sign-off power check of the grade is listed in signoff/pending"; \
+	else \
+	  python3 scripts/power_breakdown.py $(SG2_SIGNOFF) | tee $(SG2_CHECKS)/power_breakdown.rpt || status=1; \
+	fi; \
+	$(MAKE) risks LOCKUP_DEF=$(SG2_FINAL).def LOCKUP_SPEF=$(SG2_SIGNOFF)/parasitics RISKS_DIR=$(SG2_CHECKS)/risks \
+	  RISK_CONGESTION=$(SG2_FLOW)/route/congestion.rpt RISK_ROUTE_LOG=$(SG2_FLOW)/route/route.log \
+	  FUNC_SDC=constraints/sg2/func.sdc || status=1; \
+	$(MAKE) reports STAGE=final $(SG2) || status=1; \
+	$(MAKE) check-floorplan STAGE=place $(SG2) || status=1; \
+	$(MAKE) check-floorplan STAGE=final $(SG2) || status=1; \
+	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist FLOW=$(SG2_FLOW) CHECKS=$(SG2_CHECKS) \
+	  SCAN_NETLIST=$(SG2_FINAL).v XCHECK_RTL=$(SG2_DIR)/rtl XCHECK_NETLIST=$(SG2_FINAL).v || status=1; \
+	$(MAKE) crosstalk-sg2 || status=1; \
+	$(MAKE) lockstep-pair LOCKSTEP_PAIR=sg2 LOCKSTEP_PAIR_CPUS=$(BACKEND_CPUS) || status=1; \
+	exit $$status
+
+signoff-sg2-full: sg2 sg2-sources
+	$(PINNED) signoff run signoff/$(DESIGN)_sg2.toml $(SIGNOFF_J) --out $(SG2_SIGNOFF)
+
+signoff-sg2-record: sg2 sg2-sources
+	signoff run signoff/$(DESIGN)_sg2.toml --record --out $(SG2_SIGNOFF)
+
+# The grade's abstract against release 1.3's: outline, pins and pin shapes.
+# Release 1.3's is written here from its final database, so that the check
+# waits for no other lane.
+.PHONY: lef-compare-sg2 lef-compare-sg2-broken
+SG2_LEF_DIR := $(SG2_CHECKS)/lef
+lef-compare-sg2:
+	rm -rf $(SG2_LEF_DIR) && mkdir -p $(SG2_LEF_DIR)
+	ABSTRACT_DB=$(TIMING13_FINAL).odb ABSTRACT_LEF=$(SG2_LEF_DIR)/release_1.3.lef \
+	  $(BACKEND_ROUTER) -log $(SG2_LEF_DIR)/release_1.3.log scripts/write_abstract.tcl > /dev/null
+	python3 scripts/compare_lef.py $(SG2_LEF_DIR)/release_1.3.lef $(SG2_FLOW)/handoff/$(DESIGN).lef \
+	  | tee $(SG2_LEF_DIR)/compare.log
+
+# Move one pin and grow the outline in copies of release 1.3's abstract; the
+# comparison must fail on each
+lef-compare-sg2-broken:
+	@test -f $(SG2_LEF_DIR)/release_1.3.lef || { echo "lef-compare-sg2-broken: FAIL, run make lef-compare-sg2 first"; exit 1; }
+	sed 's/^\(        RECT  0 \)1\.296 0\.084 1\.32 ;/\11.396 0.084 1.42 ;/' $(SG2_LEF_DIR)/release_1.3.lef > $(SG2_LEF_DIR)/moved.lef
+	sed 's/^  SIZE 205.578 BY 129.33 ;/  SIZE 205.578 BY 130.33 ;/' $(SG2_LEF_DIR)/release_1.3.lef > $(SG2_LEF_DIR)/grown.lef
+	@status=0; \
+	for case in moved:'^compare_lef: FAIL pin adc_data\[0\] shapes' grown:'^compare_lef: FAIL SIZE 205.578 BY 130.33'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if cmp -s $(SG2_LEF_DIR)/$$name.lef $(SG2_LEF_DIR)/release_1.3.lef; then \
+	    echo "lef-compare-sg2-broken: FAIL, the $$name copy was not changed"; status=1; continue; fi; \
+	  if python3 scripts/compare_lef.py $(SG2_LEF_DIR)/release_1.3.lef $(SG2_LEF_DIR)/$$name.lef > $(SG2_LEF_DIR)/$$name.log; then \
+	    echo "lef-compare-sg2-broken: FAIL, the $$name copy passed"; status=1; \
+	  elif grep -q "$$expected" $(SG2_LEF_DIR)/$$name.log; then \
+	    echo "lef-compare-sg2-broken: $$name caught"; \
+	  else echo "lef-compare-sg2-broken: FAIL, the $$name copy failed for another reason"; status=1; fi; \
+	done; \
+	echo "lef-compare-sg2-broken: $$( ((status)) && echo FAIL || echo PASS )"; exit $$status
+
+# Hand-off views of the grade, from its final database
+handoff-sg2: sg2
+	$(MAKE) handoff check-handoff $(SG2) CHECKS=$(SG2_CHECKS) \
+	  -o $(SG2_FLOW)/final/$(DESIGN).gds -o $(SG2_FLOW)/final/$(DESIGN).def

@@ -6,6 +6,17 @@ set nldm $platform/lib/NLDM
 set flow_dir $::env(FLOW_DIR)
 set rams {fakeram_256x128 fakeram7_256x32 fakeram_256x64}
 
+# Functional constraints of the build, speed grade 1's unless make names others
+if {![info exists ::env(FUNC_SDC)]} {
+  set ::env(FUNC_SDC) constraints/func.sdc
+}
+
+# Settings of another build, such as a speed grade
+set sized_scan_flops {}
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
+
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -48,7 +59,7 @@ proc read_constraints {} {
       }
     }
   }
-  read_sdc constraints/func.sdc
+  read_sdc $::env(FUNC_SDC)
   foreach item $held {
     lassign $item pin net
     $pin connect $net
@@ -59,6 +70,12 @@ proc read_constraints {} {
     DFFHQx4_ASAP7_75t_* SDF* ICG* DFFL* DFFASRHQN* DHL* DLL*
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
     *_ASAP7_75t_R
+  }
+
+  # Let repair size the scan flops that a build's settings name
+  global sized_scan_flops
+  if {[llength $sized_scan_flops]} {
+    unset_dont_use $sized_scan_flops
   }
 
   source $platform/setRC.tcl

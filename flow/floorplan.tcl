@@ -7,7 +7,7 @@ source flow/scan.tcl
 load_stage synth
 read_constraints
 
-source flow/$design/floorplan.tcl
+source $floorplan_script
 source flow/$design/pdn.tcl
 
 # Record the outline for the floorplan check

@@ -20,6 +20,9 @@ write_verilog $flow_dir/global/before_clone.v
 
 # Copy the registers that read too far, then chain every flop
 clone_registers $cloned_registers [expr {$fanout_limit - 1}]
+if {[llength [info procs place_register_copies]]} {
+  place_register_copies
+}
 stitch_scan_chains $chain_count $sync_first_stages
 
 # Settle the new cells among the placed ones

@@ -8,6 +8,11 @@ set rams {fakeram_256x128 fakeram7_256x32 fakeram_256x64}
 
 set_thread_count 8
 
+# Functional constraints of the build, speed grade 1's unless make names others
+if {![info exists ::env(FUNC_SDC)]} {
+  set ::env(FUNC_SDC) constraints/func.sdc
+}
+
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -44,7 +49,7 @@ proc load_stage {stage} {
 # Read constraints and wire values
 proc read_constraints {} {
   global platform
-  read_sdc constraints/func.sdc
+  read_sdc $::env(FUNC_SDC)
 
   # Bar cells as in synthesis, and keep scan and clock cells to the flow
   set_dont_use {

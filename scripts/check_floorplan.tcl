@@ -49,8 +49,25 @@ set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set start [expr {([dict get $outline cell_area] + [dict get $outline macro_area]) / ($core_width * $core_height)}]
-verdict utilization [expr {$core_utilization == 0.52 && [near $start 0.52 0.005]}] \
-  [format "start %.3f of the core (setting %.2f)" $start $core_utilization]
+if {[info exists utilization_bar]} {
+  # Judge a build in another build's outline by what the stage holds, not by
+  # the start that sized that outline
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+  }
+  set now [expr {$used / ([$core dx] * double([$core dy]))}]
+  verdict utilization [expr {$now <= $utilization_bar}] \
+    [format "%s stage %.3f of the core (bar %.2f), start %.3f in the outline that was frozen at %.2f" \
+      $stage $now $utilization_bar $start $core_utilization]
+} else {
+  verdict utilization [expr {$core_utilization == 0.52 && [near $start 0.52 0.005]}] \
+    [format "start %.3f of the core (setting %.2f)" $start $core_utilization]
+}
 
 # Hold the core and die to the frozen sites and rows, in database units
 set site [[lindex [$block getRows] 0] getSite]

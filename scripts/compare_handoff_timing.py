@@ -211,6 +211,7 @@ def write_wrapper(buses, pins, path):
 
 def integration_constraints():
     text = sdc.read_text()
+    figures = re.findall(r"^set \w+ [\d.]+$", text, re.M)
     clocks = re.findall(r"^create_clock .*$", text, re.M)
     uncertainty = re.findall(r"^set_clock_uncertainty .* \[all_clocks\]$", text, re.M)
     derates = re.findall(r"^set_timing_derate -(?:early|late) [\d.]+ -(?:cell|net)_delay$", text, re.M)
@@ -220,7 +221,7 @@ def integration_constraints():
         raise Unreadable(f"{sdc}: expected two clocks, two uncertainties, four block-wide derates, one driver "
                          f"on all inputs and one load; found {len(clocks)}, {len(uncertainty)}, {len(derates)}, "
                          f"{len(driver)} and {len(load)}")
-    return clocks + uncertainty + ["set_propagated_clock [all_clocks]"] + derates + driver + load
+    return figures + clocks + uncertainty + ["set_propagated_clock [all_clocks]"] + derates + driver + load
 
 
 # Static timing, of the block and of a top level that instantiates its view

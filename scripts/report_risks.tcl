@@ -31,7 +31,11 @@ foreach ram {fakeram_256x128 fakeram_256x64} {
 read_def $def
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  read_sdc $::env(FUNC_SDC)
+} else {
+  read_sdc constraints/func.sdc
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

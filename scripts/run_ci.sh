@@ -86,6 +86,15 @@ step lockstep "${others[@]}" make lockstep
 step flow "${others[@]}" make flow-ci
 step early "${others[@]}" make early
 
+# Speed grade 2: its sample input proof and lockstep simulation, its layout
+# through placement with the equivalence proof, and the early check
+step sg2-input-proof "${others[@]}" make sg2-input-proof
+step sg2-lockstep "${others[@]}" make lockstep-pair LOCKSTEP_PAIR=sg2 LOCKSTEP_PAIR_CPUS="${rest[0]},${rest[1]}"
+step sg2-design "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --only lock,design --out build/signoff-sg2-design
+step sg2-flow "${others[@]}" make sg2-equivalence
+step sg2-early "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --early build/flow_sg2/place/scioto_bmc.def \
+  --out build/signoff-sg2-early
+
 collect function $function_pid
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -26,6 +26,7 @@ set profile_gap 17.0
 # the north edge west of the profile SRAM.
 set register_strip 16.0
 set tap_distance 25
+set floorplan_script flow/$design/floorplan.tcl
 
 # Scan
 set chain_count 8
@@ -43,3 +44,8 @@ set fanout_limit 16
 
 # Placement
 set place_density 0.65
+
+# Settings of another build, such as a speed grade, over these
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

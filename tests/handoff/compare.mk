@@ -9,7 +9,7 @@ COMPARE_CPUS ?= 4-5
 COMPARE_THREADS ?= 2
 COMPARE_TOLERANCE ?= 3
 COMPARE_CORNERS ?= SS FF
-COMPARE_VIEWS ?= $(if $(filter build/flow_timing,$(FLOW)),handoff-timing,$(if $(filter build/flow_timing13,$(FLOW)),handoff-timing13))
+COMPARE_VIEWS ?= $(if $(filter build/flow_timing,$(FLOW)),handoff-timing,$(if $(filter build/flow_timing13,$(FLOW)),handoff-timing13,$(if $(filter build/flow_sg2,$(FLOW)),handoff-sg2)))
 COMPARE_SIGNOFF ?= $(COMPARE_DIR)/signoff
 
 # Write bits 31 and 30 are read by no register, as the sign-off
@@ -17,7 +17,7 @@ COMPARE_SIGNOFF ?= $(COMPARE_DIR)/signoff
 COMPARE_NO_PATH ?= reg_wdata[30] reg_wdata[31]
 
 COMPARE := taskset -c $(COMPARE_CPUS) $(PYTHON) scripts/compare_handoff_timing.py --flow $(FLOW) \
-  --signoff $(COMPARE_SIGNOFF) --tolerance $(COMPARE_TOLERANCE) --threads $(COMPARE_THREADS) \
+  --signoff $(COMPARE_SIGNOFF) --tolerance $(COMPARE_TOLERANCE) --threads $(COMPARE_THREADS) --sdc $(FUNC_SDC) \
   --no-path $(foreach port,$(COMPARE_NO_PATH),'$(port)')
 
 .PHONY: handoff-compare handoff-compare-signoff handoff-compare-views handoff-compare-broken
@@ -50,7 +50,7 @@ handoff-compare-signoff:
 # parasitics. The readback goes to this folder.
 handoff-compare-views: handoff-compare-signoff
 	@test -n "$(COMPARE_VIEWS)" || { echo "handoff-compare-views: FAIL, no view target for $(FLOW); give COMPARE_VIEWS"; exit 1; }
-	$(MAKE) $(COMPARE_VIEWS) -o eco-timing -o eco-timing13 BACKEND_CPUS=$(COMPARE_CPUS) \
+	$(MAKE) $(COMPARE_VIEWS) -o eco-timing -o eco-timing13 -o sg2 BACKEND_CPUS=$(COMPARE_CPUS) \
 	  BACKEND_THREADS=$(COMPARE_THREADS) HANDOFF_CHECK=$(abspath $(COMPARE_DIR))/check_handoff \
 	  VIEW_PARASITICS=$(abspath $(COMPARE_SIGNOFF))/parasitics
 
@@ -64,6 +64,12 @@ handoff-compare: handoff-compare-signoff
 handoff-compare-timing13:
 	$(MAKE) handoff-compare-views FLOW=build/flow_timing13
 	$(MAKE) handoff-compare FLOW=build/flow_timing13
+
+# The same for speed grade 2, with its own constraints
+.PHONY: handoff-compare-sg2
+handoff-compare-sg2:
+	$(MAKE) handoff-compare-views FLOW=build/flow_sg2 FUNC_SDC=constraints/sg2/func.sdc
+	$(MAKE) handoff-compare FLOW=build/flow_sg2 FUNC_SDC=constraints/sg2/func.sdc
 
 # Break copies of the SS view, and require the comparison to fail on each with
 # the expected line. The copies are compared with the block timing of the last

@@ -1,0 +1,171 @@
+include = "signoff/scioto_bmc_sg2.limits.toml"
+design = "designs/scioto_bmc_sg2.json"
+
+# Speed grade 2, release 1.3's RTL with the grade's timing patch, laid out
+# anew at 846.5 ps. The patched RTL and release 1.1's testbench are built by
+# make sg2-sources, the layout by make sg2.
+[vars]
+flow = "build/flow_sg2"
+release = "build/flow_timing13"
+
+[files]
+synth = "$flow/synth/scioto_bmc.v"
+def = "$flow/final/scioto_bmc.def"
+gds = "$flow/final/scioto_bmc.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sg2/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# The SRAMs' Liberty views charge 2.69 pJ a clock cycle and 129 uW of
+# leakage, which is 3.3 mW each at 1.18125 GHz, so nothing is added to them.
+[power]
+workload = "test=workload"
+
+# Scan ports in functional mode, idle while scan_en is low, 40% of the core
+# period each way
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.3386]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.3386]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan shift, 40% of the 10 ns period each way
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# The scan enable in shift, which opens the clock gates, timed like scan_in
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.580]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ddc_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Clocks, resets and scan enable
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.port_request", "u_reg_handshake.core_ack"]
+gated_by = ["u_reg_reset_sync.reset", "u_handshake_reset_sync.reset"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer cleared by its domain's reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage_1"]
+reason = "asynchronous core reset pin, synchronized into clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage_1", "u_handshake_reset_sync.stage_1"]
+reason = "asynchronous register reset pin, synchronized into clk_reg for the port side and into clk_core for the core side of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_write", "u_reg_port.port_address", "u_reg_port.port_wdata"]
+reason = "command held in clk_reg port registers while the request is up, copied into clk_core only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_handshake.core_rdata"]
+reason = "read data held in clk_core while the acknowledge is up, loaded into reg_rdata when the synchronized acknowledge rises"
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow after synthesis; functional mode holds scan_en low"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map stores write data bits 31 and 30; the interface specifies that unlisted bits are ignored"
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "core_width_um"
+min = 203.40
+max = 203.44
+
+[[goal]]
+figure = "core_height_um"
+min = 127.15
+max = 127.19
+
+# Either grade drops into the same place on the die, so the grade keeps
+# release 1.3's pins, their order and the outline. Everything inside is laid
+# out anew.
+[frozen]
+start = "$release/final/scioto_bmc.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "speed grade 2 is a new layout inside release 1.3's abstract: the same outline, pin shapes, positions and order, so that it replaces release 1.3 at the top without a change there"
