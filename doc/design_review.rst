@@ -15,7 +15,10 @@ candidates, was reviewed again by a reviewer who had no part in it, and
 added case 27. Release 1.3's timing change to the update and the COEF read
 (``eco/timing13.patch``) was reviewed apart from its design against the
 specification, the interface document and release 1.2's RTL, and added cases
-28 to 30. Each row gives the
+28 to 30. Speed grade 2's timing patch (``eco/sg2.patch``), which registers
+each ADC pin alone and zeroes an invalid group behind the registers, was
+reviewed apart from its design against the specification, the interface
+document and release 1.3's RTL, and added cases 32 to 34. Each row gives the
 failing case as found, the fix that the specification now carries, and the
 test or run that covers it. Runs are named as in the testbench's test plan and
 the flow's run records.
@@ -320,6 +323,65 @@ the flow's run records.
        core outside a reset must be served within one cycle, and
        ``make coef-read-broken`` (a core reset that holds off the
        acknowledge of a read already taken)
+   * - 32
+     - The Pipeline and latency table gives stage P as the port register
+       with invalid data zeroed, and the port budgets (Clocks and modes)
+       count the zeroing gate inside the ADC input window. Speed grade 2's
+       P registers take the samples unmasked, and the zeroing gate follows
+       them on every path from P into A1, so neither text describes the
+       grade.
+     - minor
+     - The grade's RTL needs no change. The specification (Sample input,
+       Pipeline and latency, and Speed grade 2) now says that the grade's P
+       register holds the samples as they came, that they are zeroed on the
+       way to A1, and that the grade's ADC window holds no gate.
+     - ``make sg2-input-proof`` (the grade's ``p_valid`` and ``p_data``
+       equal to release 1.3's in every cycle after the first edge);
+       ``make sg2-input-proof-broken`` (mask from the ``adc_valid`` pin,
+       valid register not reset, no mask)
+   * - 33
+     - The mask moves the load of the valid from the ``adc_valid`` pin to
+       the valid register. In the grade's netlist as it stood for this
+       review, synthesis had moved the mask to the inputs of 343 registers
+       of A1 (the 96 aligned-sample registers and 247 Hilbert carry-save
+       registers), which the valid now clears synchronously, and
+       ``u_sample_input.p_valid`` drove 336 functional sinks in the routed
+       layout, where no sample register of release 1.3's layout drives more
+       than 15. The fanout report fails on it (1 register over the limit of
+       16), and the specification's figure of at most 15 loads on a sample
+       or regressor register (Known risks) does not hold for the grade.
+     - minor
+     - The grade's flow copies the valid register by placed timing like the
+       regressor registers, with at most 15 functional loads on each copy,
+       and keeps every copy in the west strip beside the ADC pins, so that
+       ``adc_valid`` reaches the valid register and its 22 copies on short
+       wires (the specification's Speed grade 2 section). In run 21's layout
+       no sample or regressor register drives more than 16 loads, the scan
+       input included.
+     - the fanout report of ``make signoff-sg2`` (``make reports
+       STAGE=final`` on the grade); ``make crosstalk-sg2`` for the
+       ``adc_valid`` paths
+   * - 34
+     - The sign-off bench check, with release 1.1's patched testbench,
+       failed 6 of its 12 runs on the grade's RTL at 846.5 ps, with no
+       mismatch in any compared group. In ``workload``, ``edges``,
+       ``bursty``, ``single_tone`` and ``limit`` only 23 coefficients were
+       read back after an update, where the testbench requires 24, and in
+       ``profile`` ITERATION advanced during a read-back. The register port
+       keeps its 200 MHz clock while an iteration of 1,313 core cycles
+       shrinks from 1.17 us to 1.11 us, so fewer register reads fit in one
+       iteration. The grade's RTL behaves as release 1.3's in every cycle
+       (case 32's proof), so the clock causes the failures, not the patch.
+     - serious
+     - Open. The testbench is locked and stays as it is, so the six runs
+       stand in ``signoff/pending``, each by its own key, with the sign-off
+       checks that replay them (the runs on the netlists, coverage,
+       mutants, power, IR drop and the goals read from the workload run),
+       and the grade's sign-off is open on them. The interface document (Handshake) now
+       gives the reads that fit in one iteration of each grade.
+     - sign-off bench check on the grade's RTL (``make sg2-function`` and
+       ``make signoff-sg2``); ``make lockstep-pair LOCKSTEP_PAIR=sg2``
+       compares every output cycle and register transfer with release 1.1
 
 The same review worked these cases through without finding a fault:
 accumulators at plus and minus (2^23 - 1), STEP 0 to 15, coefficients at
@@ -434,3 +496,107 @@ because nothing that the specification fixes can tell them from the unit.
 No lockstep simulation of the whole block against release 1.2, no formal
 proof and no equivalence check of release 1.3 were part of this review, and
 its netlists, scan chains and timing were not reviewed.
+
+The review of speed grade 2 worked these cases through without finding a
+fault in the RTL:
+
+- Latency and the timing of ``p_data``. In both releases group ``n`` is in
+  P after edge ``n``, and ``p_valid`` and ``p_data`` show it in the cycle
+  after that edge, so the port latency stays 6 cycles. Release 1.3 drives
+  ``p_data`` from its register. The grade drives it from the sample register
+  through the mask, whose other input is the valid register, so the mask's
+  delay leaves the 266.5 ps ADC window and joins the paths from P into A1.
+- A core reset asserted or released on any cycle, ``adc_valid`` toggling in
+  every cycle, and the first groups after reset. The valid register is
+  release 1.3's. A reset edge clears it, and the mask then zeroes
+  ``p_data`` in the next cycle, as release 1.3's register is zeroed. Group
+  ``E0 + 3`` is still the first accepted.
+- An unknown start state. The sample registers have no reset in either
+  release, and from any state both units drive the same outputs after the
+  first edge. A copy whose sample registers are cleared by a core reset
+  drives the same outputs too, because the reset also clears the valid
+  register, so such a reset would add area and nothing else. In a
+  four-state simulation in which ``core_reset`` itself is unknown, before
+  the reset synchronizer has filled, the valid register's ``if`` takes its
+  ``else`` branch in both units. Release 1.3's mask then gives unknown bits
+  where the grade passes the sample. The hardware sees 0 or 1 there, and
+  the units agree on either.
+- Scan. The unit keeps 97 flip-flops (96 sample registers and the valid
+  register), so the chains keep their lengths. ``scan_en`` does not reach
+  the unit at RTL, and the mask lies behind the scan flip-flops that the
+  flow inserts. The grade's scan chains were not checked.
+- ``TERMS`` 4, 3 and 2. The unit has no ``TERMS`` parameter, and only the
+  filters that read ``p_data`` change with ``TERMS``.
+- Power. The grade's sample registers follow ``adc_data`` in invalid groups,
+  where release 1.3's hold zero. In the grade's netlist the mask sits at the
+  inputs of A1 (case 33), so the logic between P and A1 also toggles in
+  invalid groups, while A1 and every later stage see zeros as in release
+  1.3. Power was not estimated.
+
+``make sg2-input-proof`` (``tests/sg2``) proves the grade's sample input
+unit equal to release 1.3's as a 4-step k-induction without a depth bound,
+from any state of both units and for any inputs, and it passed in 1 s. It
+requires the rest of the grade's RTL to match release 1.3's file for file,
+so it covers the whole block. ``make sg2-input-proof-broken`` ended with the
+expected counterexample or message for each of five wrong versions: the
+mask taken from the ``adc_valid`` pin, the valid register not reset, no
+mask, a change to another file, and a prover that is not installed. On the
+grade's RTL, ``make reset-xcheck`` passed at ``TERMS`` 4, 3 and 2, and at
+``TERMS = 4`` its log was the same as on release 1.3's RTL. The sign-off
+bench check on the grade's RTL failed 6 of its 12 runs (case 34), and its
+other 6 runs, the register map run and five reset runs, passed.
+No lockstep simulation, equivalence check or netlist simulation of the
+grade was part of this review. Of its netlist and layout, only the register
+names and the fanout report of case 33 were read, and its scan chains and
+timing were not reviewed.
+
+Speed grade 2 plan
+------------------
+
+The plan for speed grade 2 was reviewed against its budgets and at mode
+changes before the grade's work started. Each finding below is covered by
+the test or run named beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - Case
+     - Finding and fix
+     - Test or run
+   * - G1
+     - A longer latency would fail the locked testbench, which checks every
+       output at exactly 6 cycles and the iteration at 1,313 cycles, and the
+       lockstep simulation against release 1.1. The latency stays 6 cycles,
+       as a goal of the grade's limits, and stages are balanced inside the
+       pipeline.
+     - the sign-off bench, whose ``FIGURE latency_cycles`` is 6 in every
+       run (``make signoff-sg2``); ``make lockstep-pair LOCKSTEP_PAIR=sg2``
+       (20 million core cycles, run 21)
+   * - G2
+     - Port budgets scaled with the period would relax the requirements'
+       580 ps and 400 ps. The limits keep them, and each ADC pin drives one
+       register with the valid mask behind it.
+     - sign-off timing of the ``adc_*`` paths at SS and FF (``make
+       signoff-sg2``); the coupling estimate of the same paths (``make
+       crosstalk-sg2``)
+   * - G3
+     - ``make signoff`` could not end within the time bar with the grade's
+       lane added. Lanes are budgeted from measured step times, the two
+       current releases take most of the CPUs, older releases are held to
+       their judged files, and CI leaves the long function checks to
+       ``make signoff``.
+     - the clean ``make signoff`` of release 2.0 and the CI time of its last
+       stop (not run yet)
+   * - G4
+     - The floorplan check's 52% start cannot hold with the grade's cells in
+       release 1.3's outline. The grade is judged on the outline, reports
+       its start and holds each placed stage to 62% of the core.
+     - ``make check-floorplan`` with the grade's settings on the place and
+       final stages (``make signoff-sg2``)
+   * - G5
+     - A placement gate of 5% of the period would let a layout into routing
+       that the coupling estimate then fails. Detailed routing starts only
+       once placed timing at SS is within about 10 ps of zero.
+     - the placed and routed timing of each trial in run 21's record
+       (``make placed-paths``)

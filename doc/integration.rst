@@ -90,6 +90,83 @@ releases' figures from their clean sign-offs differ as follows.
      - served in that cycle
      - served in that cycle
 
+Speed grade 2
+-------------
+
+Speed grade 2 is the same block closed at 1.18125 GHz (846.5 ps) for a
+9.45 GS/s converter. It has release 1.3's function, latency, ports,
+register map, reset values, outline, pins and pin order, so either grade
+drops into the same place on the die with the same top-level wiring. Only
+the core clock and the figures that follow from it change. It is a new
+layout from release 1.3's RTL and one timing patch, and it is not released
+yet: its sign-off is open on six testbench runs (see the note under the
+table). Build its views with ``make handoff-compare-sg2``, which writes them
+into ``build/flow_sg2/handoff`` with the same conventions as release
+1.3.1's, reads them back and compares them with the grade's sign-off
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Speed grade 1, release 1.3 (runs 19 and 20)
+     - Speed grade 2 (run 21)
+   * - ``clk_core``
+     - 1.125 GHz, 888.8 ps
+     - 1.18125 GHz, 846.5 ps
+   * - Left inside the block for ``adc_*``, ``ddc_*``, ``reg_*``
+     - 284 ps, 464 ps, 2.475 ns
+     - 241.5 ps, 421.5 ps, 2.475 ns
+   * - Setup at SS, hold at FF (functional)
+     - +23.1 ps, +12.1 ps
+     - +33.9 ps (``adc_data[5]``), +12.2 ps
+   * - Shift: setup at SS, hold at FF
+     - +4.64 ns, +12.1 ps
+     - +4.67 ns, +12.2 ps
+   * - Router's coupling estimate, setup at SS and hold at FF
+     - +4.4 ps and +5.9 ps, no failing end
+     - +0.4 ps and +6.8 ps, no failing end, 57 ADC input ends within
+       10 ps of setup
+   * - Power on the workload (TT), static IR drop
+     - 47.04 mW; 1.27%
+     - not measured by sign-off, which takes the activity from the
+       failing workload run; about 49 mW, release 1.3's dynamic power
+       scaled by the clock ratio, is an estimate
+   * - Placed cells (without fill and taps), SLVT share
+     - 52,498 cells (7,459 um2), 19.0% SLVT
+     - 52,435 cells (7,606 um2), 22.5% SLVT
+   * - Utilization of the core, final
+     - 59.2%
+     - 59.7%
+   * - Scan chains
+     - chains 0 and 1 of 850 flops, not inverting; chains 2 to 7 of 851,
+       inverting
+     - chains 0 to 6 of 851 flops, inverting; chain 7 of 850, not inverting
+   * - Hand-off views against sign-off, SS and FF
+     - 1,204 arcs a corner within 3 ps (release 1.3.1's views)
+     - 1,204 arcs a corner within 3 ps (-0.73 to +1.21 ps)
+
+The port timing of the grade follows from its own period: the ADC's data
+must change no later than L + 580 ps, and the downconverter captures at
+L + 846.5 ps, where L is the grade's own clock latency at the macro's pin.
+Balance your tree to the grade you place, because its clock tree is its
+own. The register port, the resets and scan shift are timed as in speed
+grade 1.
+
+The register port stays at 200 MHz, so fewer register accesses fit in one
+calibration iteration of speed grade 2 (1.11 us against 1.17 us). The
+testbench's own reader gets 23 COEF reads into an iteration, where release
+1.1's testbench asks for 24, and in one run an iteration ended within one of
+its read-backs. These six of the testbench's 12 runs fail on the grade with
+no mismatch in any compared group. So do the sign-off checks that replay
+them (the runs on the netlists, coverage, mutants, power and IR drop), so
+the grade's power and IR drop are not measured, and each stands in
+``signoff/pending``.
+The grade's RTL is proved equal to release 1.3's in every cycle, and a
+lockstep simulation of the grade against release 1.1 for 20 million cycles
+found no difference (run 21). If your host reads the bank back, expect it
+to take two iterations of either grade.
+
 Hand-off views
 --------------
 

@@ -22,7 +22,8 @@ Ports
      - 1
      -
      - west
-     - core clock, 1.125 GHz, the sample clock divided by eight
+     - core clock, the sample clock divided by eight: 1.125 GHz in speed
+       grade 1, 1.18125 GHz in speed grade 2
    * - ``rst_core_n``
      - in
      - 1
@@ -176,6 +177,15 @@ COEF read takes one ``clk_core`` cycle more, which can show as one more
 for the calibration control (below) take longer, but the core serves every
 request within 300 ``clk_core`` cycles of seeing it, once the core has left
 reset. The synchronizers add their own cycles on top.
+
+The register port runs at 200 MHz in both speed grades, so fewer accesses fit
+in a calibration iteration of speed grade 2, whose 1,313 cycles last
+1.11 us against speed grade 1's 1.17 us. A host that reads COEF back to
+back gets about 23 reads into each iteration of speed grade 2 and about 25
+into each of speed grade 1 (the testbench's reader, run 21), so reading the
+whole bank of 32 coefficients takes two iterations in either grade. An
+iteration may also end between two reads of one read-back, which the host
+sees as a new ITERATION value.
 
 Register map
 ~~~~~~~~~~~~

@@ -73,6 +73,8 @@ Sample input
 
 The sample of an invalid group enters the filters as zero:
 ``x[m] = adc_valid ? adc_data[12k+11:12k] : 0`` for group ``n``, lane ``k``.
+Speed grade 2 zeroes it behind the P register instead of ahead of it (Speed
+grade 2, below), with the same result at stage A1.
 
 Regressors
 ~~~~~~~~~~
@@ -137,7 +139,8 @@ Pipeline and latency
      - Contents
    * - P
      - ``n``
-     - port register of ``adc_valid`` and ``adc_data`` (invalid data zeroed)
+     - port register of ``adc_valid`` and ``adc_data`` (invalid data zeroed;
+       in speed grade 2 zeroed on the way to A1)
    * - A1
      - ``n + 2``
      - regressor partial sums in carry-save form, aligned sample
@@ -883,6 +886,82 @@ inverts at every stage it passes through. A chain that passes from one clock
 domain to the other does so through a lockup latch, and no chain ends on the
 first stage of a synchronizer. ``scan_en`` is the test enable of every clock
 gate and is distributed by a buffer tree.
+
+Speed grade 2
+-------------
+
+Speed grade 2 is the same block for a 9.45 GS/s converter. ``clk_core``
+runs at 1.18125 GHz (846.5 ps), the sample clock divided by eight, and
+everything else is as speed grade 1 specifies it: function, the 6-cycle
+port latency, the iteration of 1,313 cycles, ports, register map, reset
+values, outline, pins and pin order, corners, 5% OCV, uncertainties,
+layers, IR drop, modes, scan chains and clock gating. Its RTL is release
+1.3's with one timing patch (``eco/sg2.patch``), its constraints are
+``constraints/sg2/func.sdc`` with speed grade 1's shift constraints, and it
+is laid out anew in release 1.3's outline. Its sign-off configuration is
+``signoff/scioto_bmc_sg2.toml``.
+
+Every figure that the period sets follows from 846.5 ps. The port budgets of
+the converter and the downconverter do not scale, because their launch and
+wire do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Speed grade 1
+     - Speed grade 2
+   * - ``clk_core``
+     - 888.8 ps
+     - 846.5 ps
+   * - ``adc_*`` to the P register, after 580 ps of input delay and 25 ps of
+       uncertainty
+     - 284 ps
+     - 241.5 ps
+   * - C register to ``ddc_*``, after 400 ps of output delay
+     - 464 ps
+     - 421.5 ps
+   * - scan ports in func, 40% of the period each way
+     - 355 ps
+     - 338.6 ps
+   * - bound of each clock crossing and of the reset pins
+     - 888.8 ps
+     - 846.5 ps
+   * - SRAM read to the next register
+     - 624 ps
+     - 846.5 - 240 - 25 = 581 ps
+   * - power of each SRAM at full rate
+     - 3.2 mW
+     - 2.69 pJ x 1.18125 GHz + 129 uW = 3.3 mW
+   * - register clock, scan shift, register port budgets
+     - 200 MHz, 100 MHz, 2.5 ns
+     - the same
+
+In speed grade 1 the ``adc_valid`` pin zeroes all 96 samples ahead of the P
+register, so it drives about 97 loads inside the ADC window. In speed grade
+2 every ``adc_data`` pin drives one register, placed in a 6 um strip along
+the west edge beside its pin, and ``adc_valid`` drives the registered valid.
+The samples are zeroed behind the P register, in the logic ahead of stage
+A1, so the P register holds the samples as they came and the registered
+valid. The value that stage A1 receives, the latency and the reset
+behaviour are those of speed grade 1, and a proof shows the two sample
+input units equal in every cycle after the first clock edge (``make
+sg2-input-proof``). Synthesis folds the zeroing into the synchronous clear
+of the stage A1 registers, so the registered valid reaches about 340 loads.
+It is copied by placed timing like the regressor registers, with at most
+15 loads on each copy, and the copies stay in the west strip, so that the
+``adc_valid`` pin reaches each on a short wire.
+
+The outline is release 1.3's, so the floorplan check judges the grade on
+the frozen outline and the die area. The grade's netlist takes 5,985 um2 of
+cells once the scan flip-flops are in, which starts at 53.0% of the core
+against the 52% that sized the outline. Each placed stage must stay at or
+below 62% of the core, because release 1.3 routed with no overflow at 59%
+and the bar leaves three points for the grade's larger drivers. The SRAMs
+and channels stand where speed grade 1 has them. Repair may size the scan
+flip-flops up to ``SDFHx4`` in LVT, because a register whose output crosses
+the block, such as the coefficient bank's into the update, would otherwise
+stay on the weakest drive.
 
 Known risks
 -----------

@@ -205,11 +205,23 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 0
      - 26,587
+   * - ``r21_speed_grade_2``, release 1.3's hand-off comparison and risk
+       report, speed grade 2 at 846.5 ps: six trials and a whole sign-off of
+       the last on the working build
+     - routed, whole sign-off of the grade SIGNOFF OPEN (bench open on the
+       locked testbench's read-back count)
+     - +33.9 (grade); +0.4 with coupling
+     - 0; 0 with coupling
+     - +12.2 (grade); +6.8 with coupling
+     - 0
+     - 0
+     - 26,587
 
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
 ``scioto_bmc``, those of release 1.1's ECO layout of run 12 under
 ``scioto_bmc_eco``, and those of release 1.2's layout of commit ``cf04f59``
 under ``scioto_bmc_timing`` (run 17), and those of release 1.3's layout of
 trial 7, the same DEF as ``make eco-timing13`` builds, under
-``scioto_bmc_timing13`` (run 19). It is
+``scioto_bmc_timing13`` (run 19), and those of speed grade 2's layout of
+commit ``1ad6011`` under ``scioto_bmc_sg2`` (run 21). It is
 written by the sign-off command's ``--record`` option. Do not edit it by hand.

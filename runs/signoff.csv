@@ -31,6 +31,18 @@ scioto_bmc_eco,setup_slack_ns,0.022254
 scioto_bmc_eco,synth_cells,40012
 scioto_bmc_eco,timed_endpoints,27820
 scioto_bmc_eco,wire_length_um,395971
+scioto_bmc_sg2,cell_area_um2,7605.89
+scioto_bmc_sg2,core_area_um2,25868.7
+scioto_bmc_sg2,die_area_um2,26587.4
+scioto_bmc_sg2,excepted_endpoints,252
+scioto_bmc_sg2,exceptions,12
+scioto_bmc_sg2,hold_slack_ns,0.012239
+scioto_bmc_sg2,max_delays_ns,10.8465
+scioto_bmc_sg2,period_ns,0.8465
+scioto_bmc_sg2,setup_slack_ns,0.033918
+scioto_bmc_sg2,synth_cells,41440
+scioto_bmc_sg2,timed_endpoints,28888
+scioto_bmc_sg2,wire_length_um,384260
 scioto_bmc_timing,bench_iteration_cycles,1313
 scioto_bmc_timing,bench_latency_cycles,6
 scioto_bmc_timing,bench_samples_per_cycle,8
