@@ -78,6 +78,22 @@ step model "${others[@]}" make model
 step cases "${others[@]}" make cases-check
 step eco-cases "${others[@]}" make eco-cases-check
 step eco-timing13-sources "${others[@]}" make eco-timing13-sources
+
+# Speed grade 2, beside speed grade 1's steps once the patched sources are
+# in place: its sample input proof and lockstep simulation, its layout
+# through placement with the equivalence proof, and the early check
+echo "ci: sg2 started at $(date +%H:%M:%S)"
+(
+  set -e
+  "${others[@]}" make sg2-input-proof
+  "${others[@]}" make lockstep-pair LOCKSTEP_PAIR=sg2 LOCKSTEP_PAIR_CPUS="${rest[4]},${rest[5]}"
+  "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --only lock,design --out build/signoff-sg2-design
+  "${others[@]}" make sg2-equivalence
+  "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --early build/flow_sg2/place/scioto_bmc.def \
+    --out build/signoff-sg2-early
+) > build/ci/sg2.log 2>&1 &
+sg2_pid=$!
+
 step timing13-design "${others[@]}" signoff run signoff/scioto_bmc_timing13.toml --only lock,design \
   --out build/signoff-timing13-design
 step update-sequences "${others[@]}" make update-sequences
@@ -86,15 +102,7 @@ step lockstep "${others[@]}" make lockstep
 step flow "${others[@]}" make flow-ci
 step early "${others[@]}" make early
 
-# Speed grade 2: its sample input proof and lockstep simulation, its layout
-# through placement with the equivalence proof, and the early check
-step sg2-input-proof "${others[@]}" make sg2-input-proof
-step sg2-lockstep "${others[@]}" make lockstep-pair LOCKSTEP_PAIR=sg2 LOCKSTEP_PAIR_CPUS="${rest[0]},${rest[1]}"
-step sg2-design "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --only lock,design --out build/signoff-sg2-design
-step sg2-flow "${others[@]}" make sg2-equivalence
-step sg2-early "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --early build/flow_sg2/place/scioto_bmc.def \
-  --out build/signoff-sg2-early
-
+collect sg2 $sg2_pid
 collect function $function_pid
 
 echo "ci: failed steps: ${failures[*]:-none}"
