@@ -91,7 +91,12 @@ step times:
 The clean ``make signoff`` with the grade's lane and the release run after
 it were not run, so the five-hour bar is not shown yet. CI leaves the
 function checks of releases 1.1 to 1.3 and of the grade to ``make
-signoff``, because each compiles release 1.1's testbench.
+signoff``, because each compiles release 1.1's testbench. ``.ci/run`` from a
+fresh clone of ``0d36a11`` with an empty ``HOME`` passed 12 steps in 846 s
+on 15 CPUs. Release 1.0's function checks on their own four CPUs were the
+long pole (bench, coverage and mutants ended 936 s into the step in the run
+before), and the grade's steps beside speed grade 1's ended with them at
+11 minutes.
 
 Speed grade 2
 -------------
