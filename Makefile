@@ -160,9 +160,11 @@ ci:
 # own sign-off runs judged (runs/judged.sha256), so their layout checks are
 # not repeated, and their function checks run on the last three CPUs. The
 # grade is built and signed off from the start, beside the builds of speed
-# grade 1. The sign-off command counts ten cores in each lane, because it
-# starts the testbench's long model builds only while a counted core is
-# free, and with fewer they run one after another.
+# grade 1. The sign-off command counts eight cores in each of the two
+# lanes, more than a lane has, because it starts the testbench's long model
+# builds only while a counted core is free, and with fewer they run one
+# after another. Sixteen in all keeps the checks in flight near run 20's
+# fifteen, which fitted in the machine's memory.
 # Every step runs, each lane's output goes to a log of its own, and the
 # target fails at the end if any of them failed.
 SIGNOFF_LOGS := build/signoff-logs
@@ -189,11 +191,11 @@ signoff: eco-tb
 	  echo "signoff: $$name ended at $$(date +%H:%M:%S) after $$((SECONDS / 60)) min with status $$result"; \
 	  return $$result; \
 	}; \
-	lane $(SG2_CPUS) speed_grade_2 $(MAKE) --no-print-directory signoff-sg2 SIGNOFF_JOBS=10 & grade=$$!; \
+	lane $(SG2_CPUS) speed_grade_2 $(MAKE) --no-print-directory signoff-sg2 SIGNOFF_JOBS=8 & grade=$$!; \
 	lane $(RELEASE13_CPUS) builds $(MAKE) --no-print-directory gds eco-timing13 eco-sources eco-timing-sources \
 	  eco-timing13-sources || status=1; \
 	lane $(RELEASE13_CPUS) release_1.3 $(MAKE) --no-print-directory signoff-timing13 $(SIGNOFF_BUILT) \
-	  SIGNOFF_JOBS=10 & current=$$!; \
+	  SIGNOFF_JOBS=8 & current=$$!; \
 	lane $(OLDER_CPUS) older_releases $(MAKE) --no-print-directory signoff-older $(SIGNOFF_BUILT) || status=1; \
 	wait $$current || status=1; \
 	wait $$grade || status=1; \
