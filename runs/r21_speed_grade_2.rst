@@ -171,7 +171,7 @@ before it starts. Trial 3's +12.2 ps came from the estimate's old reading
 and does not stand.
 
 Trial 6 is the grade's layout. ``make signoff`` in a fresh clone of
-``0acc444`` rebuilt it to the same final DEF (``44c34f5b41b72407...``). Its ADC inputs carry the hold buffers that
+``becbe48`` rebuilt it to the same final DEF (``44c34f5b41b72407...``). Its ADC inputs carry the hold buffers that
 the early edge of the converter's data needs at FF (about 13 to 18 ps of
 coupled hold slack), and each buffer costs about 22 ps of setup at SS, so
 the coupled ADC window ends at +0.4 ps of setup. The aim of +10 ps of
