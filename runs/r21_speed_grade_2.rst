@@ -88,8 +88,19 @@ step times:
    * - proof of release 1.3's update unit (run 20)
      - 14.4 min
 
-The clean ``make signoff`` with the grade's lane and the release run after
-it were not run, so the five-hour bar is not shown yet. CI leaves the
+``make signoff`` was started in a fresh clone of ``becbe48`` late in the
+session. Its builds lane rebuilt releases 1.0 to 1.3 on CPUs 0 to 5 in
+18 minutes, beside the grade's build on CPUs 6 to 11, and ``make
+rebuilt-check`` found all 16 judged files the same:
+
+.. code-block:: text
+
+   signoff: builds ended at 07:36:31 after 18 min with status 0
+   rebuilt-check: same  build/flow_timing13/final/scioto_bmc.def  402a590314e47327
+   rebuilt-check: PASS on build/flow build/flow_eco build/flow_timing build/flow_timing13
+
+The run could not end within the session, so the five-hour bar with the
+grade's lane and the release run after it is not shown yet. CI leaves the
 function checks of releases 1.1 to 1.3 and of the grade to ``make
 signoff``, because each compiles release 1.1's testbench. ``.ci/run`` from a
 fresh clone of ``0d36a11`` with an empty ``HOME`` passed 12 steps in 846 s
