@@ -159,8 +159,10 @@ ci:
 # CPUs. Releases 1.0 to 1.2 are built again and held to the files that their
 # own sign-off runs judged (runs/judged.sha256), so their layout checks are
 # not repeated, and their function checks run on the last three CPUs. The
-# grade is built and signed off from the start, beside the builds of speed
-# grade 1. The sign-off command counts eight cores in each of the two
+# grade is built beside the builds of speed grade 1, and its sign-off starts
+# once both have ended, because its frozen-outline check and its abstract
+# comparison read release 1.3's final layout, which the builds make. The
+# sign-off command counts eight cores in each of the two
 # lanes, more than a lane has, because it starts the testbench's long model
 # builds only while a counted core is free, and with fewer they run one
 # after another. Sixteen in all keeps the checks in flight near run 20's
@@ -191,15 +193,17 @@ signoff: eco-tb
 	  echo "signoff: $$name ended at $$(date +%H:%M:%S) after $$((SECONDS / 60)) min with status $$result"; \
 	  return $$result; \
 	}; \
-	lane $(SG2_CPUS) speed_grade_2 $(MAKE) --no-print-directory signoff-sg2 SIGNOFF_JOBS=8 & grade=$$!; \
+	lane $(SG2_CPUS) speed_grade_2_build $(MAKE) --no-print-directory sg2 sg2-sources & grade_build=$$!; \
 	lane $(RELEASE13_CPUS) builds $(MAKE) --no-print-directory gds eco-timing13 eco-sources eco-timing-sources \
 	  eco-timing13-sources || status=1; \
+	wait $$grade_build || status=1; \
+	lane $(SG2_CPUS) speed_grade_2 $(MAKE) --no-print-directory signoff-sg2 SIGNOFF_JOBS=8 & grade=$$!; \
 	lane $(RELEASE13_CPUS) release_1.3 $(MAKE) --no-print-directory signoff-timing13 $(SIGNOFF_BUILT) \
 	  SIGNOFF_JOBS=8 & current=$$!; \
 	lane $(OLDER_CPUS) older_releases $(MAKE) --no-print-directory signoff-older $(SIGNOFF_BUILT) || status=1; \
 	wait $$current || status=1; \
 	wait $$grade || status=1; \
-	for name in builds $(SIGNOFF_LANES); do \
+	for name in builds speed_grade_2_build $(SIGNOFF_LANES); do \
 	  echo "== $$name"; \
 	  grep -hE '^SIGNOFF |^[a-z0-9-]+: (PASS|FAIL|OPEN)' $(SIGNOFF_LOGS)/$$name.log; \
 	done; \
