@@ -217,6 +217,18 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 26,587
 
+   * - ``r22_clean_signoff_grade``, clean ``make signoff`` of ``a8a0e41``
+       (releases 1.0 to 1.3 rebuilt, 1.3 and the grade signed off), the
+       grade's ``--release`` run
+     - 1.3 SIGNOFF PASS, grade SIGNOFF OPEN, make signoff PASS in 148 min;
+       grade's release run SIGNOFF FAIL on the pending rows
+     - +23.1 (1.3), +33.9 (grade); +4.5 and +0.4 with coupling
+     - 0; 0 with coupling
+     - +12.1 (1.3), +12.2 (grade); +5.9 and +6.8 with coupling
+     - 0
+     - 0
+     - 26,587
+
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
 ``scioto_bmc``, those of release 1.1's ECO layout of run 12 under
 ``scioto_bmc_eco``, and those of release 1.2's layout of commit ``cf04f59``
