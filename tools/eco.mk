@@ -46,6 +46,24 @@ eco-timing13-rtl:
 eco-timing13-synth:
 	$(MAKE) --no-print-directory eco-synth $(TIMING13_ECO)
 
+# Release 1.4, the register-reset repair on release 1.3's final database.
+# Only the handshake's read data changes, and repair opens the release's
+# cells only on paths that miss under the coupling estimate.
+RELEASE14_FLOW := build/flow_release14
+RELEASE14_OPTIONS ?= ECO_COUPLED=1 ECO_OPEN_CHANGED=1 ECO_SHIFT_HOLD=15
+RELEASE14_ECO := ECO_FLOW=$(RELEASE14_FLOW) ECO_DIR=build/eco_release14 ECO_RELEASE=$(TIMING13_FLOW) \
+  ECO_PATCH="eco/rtl.patch eco/timing.patch eco/timing13.patch eco/release14.patch" \
+  ECO_REGISTERS=eco/release14_registers.txt SYNTH_SCRIPT=tools/synth_timing.tcl ECO_PREFIX=eco14_ \
+  ECO_LABEL="release 1.3" ECO_OPTIONS="$(RELEASE14_OPTIONS)"
+
+.PHONY: eco-release14 eco-release14-rtl eco-release14-synth
+eco-release14: eco-timing13
+	$(MAKE) --no-print-directory eco $(RELEASE14_ECO)
+eco-release14-rtl:
+	$(MAKE) --no-print-directory eco-rtl $(RELEASE14_ECO)
+eco-release14-synth:
+	$(MAKE) --no-print-directory eco-synth $(RELEASE14_ECO)
+
 .PHONY: eco-rtl eco-synth eco eco-registers-broken
 
 ifneq ($(abspath $(FLOW)),$(abspath $(ECO_FLOW)))
@@ -78,7 +96,7 @@ $(ECO_FLOW)/synth/$(DESIGN).v: $(ECO_DIR)/rtl.log FORCE
 # own rules on it.
 ECO_INPUTS := $(abspath $(ECO_RELEASE)/synth/$(DESIGN).v $(ECO_RELEASE)/final/$(DESIGN).odb \
   $(ECO_RELEASE)/floorplan/outline.txt)
-ECO_SCRIPTS := flow/eco.tcl flow/scan.tcl $(ECO_SETTINGS) scripts/eco_cones.py $(BACKEND_SCRIPTS)
+ECO_SCRIPTS := flow/eco.tcl flow/scan.tcl constraints/shift.sdc $(ECO_SETTINGS) scripts/eco_cones.py $(BACKEND_SCRIPTS)
 
 # The ECO on a copy of the release's final database, in one router session.
 # The repair settings are named here and stamped with the other inputs, so
