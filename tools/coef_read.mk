@@ -1,4 +1,4 @@
-# COEF read test on the calibration control of releases 1.2 and 1.3
+# COEF read test on the calibration control of releases 1.2 to 1.4
 
 COEF_READ_TEST := $(lastword $(MAKEFILE_LIST))
 
@@ -15,14 +15,15 @@ COEF_READ_SIM := poppy sim --threads 1 --build-threads 1
 COEF_READ_BENCH := $(CURDIR)/tests/coef_read/coef_read_tb.sv
 COEF_READ_UNITS := bmc_sync bmc_reg_handshake bmc_cal_control bmc_update bmc_coef_bank
 
-COEF_READ_RELEASES := 1.2 1.3
+COEF_READ_RELEASES := 1.2 1.3 1.4
 COEF_READ_PATCHES_1.2 := eco/rtl.patch eco/timing.patch
 COEF_READ_PATCHES_1.3 := eco/rtl.patch eco/timing.patch eco/timing13.patch
+COEF_READ_PATCHES_1.4 := $(COEF_READ_PATCHES_1.3) eco/release14.patch
 
 .PHONY: coef-read coef-read-rtl coef-read-run coef-read-broken coef-read-fault
 
 # ---------------------------------------------------------------------------
-# Both releases at TERMS 4 and 3; all run before the target fails
+# Each release at TERMS 4 and 3; all run before the target fails
 
 coef-read:
 	rm -rf $(COEF_READ_DIR)/release_* && mkdir -p $(COEF_READ_DIR)

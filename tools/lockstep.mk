@@ -1,4 +1,4 @@
-# Lockstep simulation of releases 1.2 and 1.3 against release 1.1
+# Lockstep simulation of releases 1.2 to 1.4 against release 1.1
 
 LOCKSTEP_MK := $(lastword $(MAKEFILE_LIST))
 
@@ -18,26 +18,29 @@ LOCKSTEP_COPY := python3 $(CURDIR)/tests/lockstep/copy_release.py --rtl $(CURDIR
 LOCKSTEP_PATCHES_1.1 := eco/rtl.patch
 LOCKSTEP_PATCHES_1.2 := eco/rtl.patch eco/timing.patch
 LOCKSTEP_PATCHES_1.3 := eco/rtl.patch eco/timing.patch eco/timing13.patch
-LOCKSTEP_PATCHES_sg2 := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/sg2.patch
+LOCKSTEP_PATCHES_1.4 := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/release14.patch
+LOCKSTEP_PATCHES_sg2 := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/release14.patch eco/sg2.patch
 
-.PHONY: lockstep lockstep-1.2 lockstep-1.3 lockstep-pair lockstep-broken
+.PHONY: lockstep lockstep-1.2 lockstep-1.3 lockstep-1.4 lockstep-pair lockstep-broken
 
 # ---------------------------------------------------------------------------
-# Both pairs at once, each on two of CPUs 0 to 3, about two minutes; both
-# run before the target fails
+# The three pairs at once, each on two of CPUs 0 to 5, about three minutes;
+# all run before the target fails
 
 lockstep:
 	mkdir -p $(LOCKSTEP_DIR)
 	SECONDS=0; status=0; \
 	$(MAKE) -f $(LOCKSTEP_MK) --no-print-directory lockstep-pair LOCKSTEP_PAIR=1.2 LOCKSTEP_PAIR_CPUS=0,1 & first=$$!; \
 	$(MAKE) -f $(LOCKSTEP_MK) --no-print-directory lockstep-pair LOCKSTEP_PAIR=1.3 LOCKSTEP_PAIR_CPUS=2,3 & second=$$!; \
+	$(MAKE) -f $(LOCKSTEP_MK) --no-print-directory lockstep-pair LOCKSTEP_PAIR=1.4 LOCKSTEP_PAIR_CPUS=4,5 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	cat $(LOCKSTEP_DIR)/release_1.2/result.txt $(LOCKSTEP_DIR)/release_1.3/result.txt; \
-	echo "lockstep: $$( ((status)) && echo FAIL || echo PASS ), both pairs in $$SECONDS s"; \
+	wait $$third || status=1; \
+	cat $(LOCKSTEP_DIR)/release_1.2/result.txt $(LOCKSTEP_DIR)/release_1.3/result.txt $(LOCKSTEP_DIR)/release_1.4/result.txt; \
+	echo "lockstep: $$( ((status)) && echo FAIL || echo PASS ), three pairs in $$SECONDS s"; \
 	exit $$status
 
-lockstep-1.2 lockstep-1.3:
+lockstep-1.2 lockstep-1.3 lockstep-1.4:
 	$(MAKE) -f $(LOCKSTEP_MK) --no-print-directory lockstep-pair LOCKSTEP_PAIR=$(subst lockstep-,,$@)
 
 # ---------------------------------------------------------------------------
@@ -61,7 +64,7 @@ lockstep-pair:
 	cd $(LOCKSTEP_PAIR_DIR) && SECONDS=0 && status=0; \
 	timeout $(LOCKSTEP_TIMEOUT) taskset -c $(LOCKSTEP_PAIR_CPUS) $(LOCKSTEP_SIM) $(LOCKSTEP_FILES) ref/ref_*.sv dut/dut_*.sv \
 	  $(LOCKSTEP_BENCH) --top lockstep_tb --seed $(LOCKSTEP_SEED) +seed=$(LOCKSTEP_SEED) +cycles=$(LOCKSTEP_PAIR_CYCLES) \
-	  +pair=1.1/$(LOCKSTEP_PAIR_NAME) $(if $(filter 1.3 sg2,$(LOCKSTEP_PAIR)),+coef_ack_late) 2>&1 | tee sim.log || status=1; \
+	  +pair=1.1/$(LOCKSTEP_PAIR_NAME) $(if $(filter 1.3 1.4 sg2,$(LOCKSTEP_PAIR)),+coef_ack_late) 2>&1 | tee sim.log || status=1; \
 	grep -q '^lockstep [^ ]*: PASS' sim.log || status=1; \
 	echo "lockstep: $$( ((status)) && echo FAIL || echo PASS ), release 1.1 against $(LOCKSTEP_PAIR_NAME), seed $(LOCKSTEP_SEED), $(LOCKSTEP_PAIR_CYCLES) cycles, $$SECONDS s" \
 	  | tee result.txt; \
