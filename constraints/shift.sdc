@@ -11,12 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold the scan flops' SE pins high, so that every flop loads SI while the
-# chains shift. scan_en itself is timed as an input, because OpenSTA passes no
-# rising edge through a clock gate whose test enable is held at 1, and an
-# integrator's timer would then leave every gated register untimed.
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -31,8 +25,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Scan chains, which begin and end on clk_core flops, and the scan enable,
-# which opens the clock gates
+# Scan chains, which begin and end on clk_core flops, and the scan enable.
+# scan_en is timed as an input to the SE pin of every scan flop and the test
+# enable of every clock gate, so that its tree is checked against each
+# flop's setup and hold. No case analysis holds it, because OpenSTA passes no
+# rising edge through a clock gate whose test enable is held at 1.
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

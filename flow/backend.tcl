@@ -11,8 +11,11 @@ if {![info exists ::env(FUNC_SDC)]} {
   set ::env(FUNC_SDC) constraints/func.sdc
 }
 
-# Settings of another build, such as a speed grade
+# Settings of another build, such as a speed grade. shift_hold_margin is
+# the hold slack in ps that the scan flops' SE pins must keep in shift; 0
+# leaves the shift mode out of the layout sessions.
 set sized_scan_flops {}
+set shift_hold_margin 0
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 }
@@ -59,6 +62,11 @@ proc read_constraints {} {
       }
     }
   }
+  # Keep the functional constraints in a mode of their own where the shift
+  # mode joins them
+  if {$::shift_hold_margin > 0} {
+    set_mode func
+  }
   read_sdc $::env(FUNC_SDC)
   foreach item $held {
     lassign $item pin net
@@ -86,6 +94,103 @@ proc read_constraints {} {
   # Estimate clock wires as M5, where the tree is routed, not at the
   # platform's 51 ohm/um.
   set_wire_rc -clock -layer M5
+}
+
+# Libraries of one corner, as read above
+proc corner_libraries {suffix} {
+  global nldm rams
+  set libraries {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libraries {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*]
+    }
+  }
+  lappend libraries $nldm/asap7sc7p5t_SEQ_RVT_${suffix}_nldm_220123.lib
+  foreach ram $rams {
+    lappend libraries $nldm/$ram.lib
+  }
+  return $libraries
+}
+
+# Worst shift hold slack of the SE pins at SS and FF, in ps, and the paths
+# under a margin
+proc scan_enable_paths {scenes margin} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay min -scenes $scenes -sort_by_slack -group_path_count 20000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set end [get_property [lindex [get_property $path points] end] pin]
+    if {![get_property $end is_port] && [get_property $end lib_pin_name] eq "SE"} {
+      lappend paths $path
+    }
+  }
+  return $paths
+}
+proc shift_hold_slacks {} {
+  lmap corner {slow fast} {
+    set paths [scan_enable_paths shift_$corner 1e6]
+    expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}
+  }
+}
+
+# Repair the scan enable's hold in shift. There scan_en is timed to every SE
+# pin against the mean clock arrival, and its tree can reach a flop on a late
+# clock leaf before the flop's hold time has passed. Only the nets of the
+# scan enable's paths under the margin are opened, so repair can only put
+# hold buffers on them, and the functional mode, which holds scan_en at 0,
+# does not see the change. Returns the worst slacks before and after.
+proc repair_scan_enable_hold {margin} {
+  set block [ord::get_db_block]
+  if {[sta::find_scene shift_slow] eq "NULL"} {
+    read_sdc -mode shift constraints/shift.sdc
+    define_scene shift_slow -mode shift -liberty [corner_libraries SS]
+    define_scene shift_fast -mode shift -liberty [corner_libraries FF]
+  }
+  set_mode shift
+  set before [shift_hold_slacks]
+  puts [format "shift: SE hold worst slack %.1f ps at SS, %.1f ps at FF" {*}$before]
+
+  # Hold every cell and every net but those of the scan enable's paths
+  # under the margin
+  set free_nets {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+      lappend free_nets $net
+      $net setDoNotTouch 1
+    }
+  }
+  set free_cells {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      lappend free_cells $inst
+      $inst setDoNotTouch 1
+    }
+  }
+  set ends 0
+  set opened {}
+  foreach path [scan_enable_paths {shift_slow shift_fast} $margin] {
+    set points [get_property $path points]
+    incr ends
+    foreach point $points {
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_property $point pin]]]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        $net setDoNotTouch 0
+        dict set opened [$net getName] 1
+      }
+    }
+  }
+  puts "shift: $ends SE pins under $margin ps of hold slack, [dict size $opened] scan enable nets opened"
+
+  repair_timing -hold -hold_margin $margin
+  foreach net $free_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $free_cells {
+    $inst setDoNotTouch 0
+  }
+  set after [shift_hold_slacks]
+  puts [format "shift: SE hold worst slack %.1f ps at SS, %.1f ps at FF after repair" {*}$after]
+  set_mode func
+  return [list $before $after]
 }
 
 # Signals on M2 to M7, clock trunks on M4 to M7

@@ -16,6 +16,12 @@ if {[info exists ::env(ROUTER_SETTINGS)]} {
 }
 source $::env(ECO_SETTINGS)
 set ::clock_tree_built 1
+
+# ECO_SHIFT_HOLD: the hold slack in ps that the scan flops' SE pins must keep
+# in shift, 0 (no shift repair) unless given
+if {[info exists ::env(ECO_SHIFT_HOLD)]} {
+  set shift_hold_margin $::env(ECO_SHIFT_HOLD)
+}
 read_constraints
 set_layers
 set block [ord::get_db_block]
@@ -1031,6 +1037,26 @@ proc timing_view {} {
 # which the detailed wires do not confirm, and the hold buffers that repair
 # put there took 20 ps of plain setup from paths with none to spare.
 set opened {}
+
+# ECO_OPEN_CHANGED opens only the paths that pass through a cell of the
+# change, so that a small change leaves the release's other paths as they
+# are. Timed with coupling on global routes, release paths far from the
+# change look tens of ps short that meet on their detailed wires.
+set open_changed [expr {[info exists ::env(ECO_OPEN_CHANGED)] && $::env(ECO_OPEN_CHANGED)}]
+proc through_change {points} {
+  foreach point $points {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst ne "NULL" && [dict exists $::new_ids [$inst getId]] && ![dict exists $::opened [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc open_failing_paths {} {
   set count 0
   foreach side {max min} {
@@ -1039,6 +1065,9 @@ proc open_failing_paths {} {
         -endpoint_path_count 1 -slack_max $margin] {
       set points [get_property $path points]
       if {[get_property [get_property [lindex $points 0] pin] is_port] && !$::open_ports} {
+        continue
+      }
+      if {$::open_changed && ![through_change $points]} {
         continue
       }
       foreach point $points {
@@ -1450,6 +1479,48 @@ if {$hold_open_margin > 0} {
   }
 }
 
+# Repair the scan enable's hold in shift, on the routed change, and route
+# what the repair changed. On release 1.3 the tree reached 21 flops on late
+# clock leaves before their hold time had passed, at every corner.
+set shift_before {}
+set shift_after {}
+if {$shift_hold_margin > 0} {
+  extract_parasitics -for_timing
+  set states [net_states]
+  global_route -start_incremental
+  lock_others
+  lassign [repair_scan_enable_hold $shift_hold_margin] shift_before shift_after
+  release_moves "the shift hold repair"
+  note_new_cells
+  detailed_placement
+  unlock_others
+  check_placement
+  set changes 0
+  dict for {name pins} [net_states] {
+    if {![dict exists $states $name] || [dict get $states $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set rerouted $name 1
+      incr changes
+    }
+  }
+  puts "eco: the shift hold repair changed $changes nets"
+  global_route -end_incremental
+  set violations [route_in_detail "after the shift hold repair"]
+  if {$violations > 0} {
+    error "eco: the routed change breaks $violations rules, see $work/drc.rpt"
+  }
+  extract_parasitics -for_timing
+  set_mode shift
+  set shift_after [shift_hold_slacks]
+  set_mode func
+  puts [format "eco: SE hold worst slack in shift %.1f ps at SS, %.1f ps at FF on the routed repair" {*}$shift_after]
+  report_slack "after the shift hold repair"
+}
+
 set antenna_nets [check_antennas -report_file $work/antenna.rpt]
 puts "eco: $antenna_nets antenna violations"
 if {$antenna_nets > 0} {
@@ -1596,6 +1667,11 @@ foreach {corner side value} $after {corner_before side_before value_before} $bef
   }
 }
 puts $summary "timing: [expr {[llength $missed] ? "MISSED, [join $missed {, }]" : "met at both corners"}]"
+if {$shift_hold_margin > 0} {
+  foreach corner {slow fast} value_before $shift_before value $shift_after {
+    puts $summary [format "shift %s SE hold worst slack: %.1f ps before, %.1f ps after" $corner $value_before $value]
+  }
+}
 if {$coupled} {
   foreach {corner side value} $after_coupled {
     puts $summary [format "%s %s worst slack with coupling: %.1f ps" $corner $side $value]

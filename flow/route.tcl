@@ -63,6 +63,9 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 6
+if {$shift_hold_margin > 0} {
+  repair_scan_enable_hold $shift_hold_margin
+}
 detailed_placement
 check_placement
 global_route -end_incremental

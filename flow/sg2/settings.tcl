@@ -16,6 +16,10 @@ set adc_strip 6.0
 # the weakest drive.
 set sized_scan_flops {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 
+# Keep 15 ps of hold slack at the scan flops' SE pins in shift on the
+# router's extraction, since sign-off's reads up to 5 ps less there
+set shift_hold_margin 15
+
 # The grade fills speed grade 1's outline, so the floorplan check holds each
 # placed stage to a routability bar instead of the start that sized it.
 # Release 1.3 routed with no overflow at 59% of the core, and the bar leaves
