@@ -34,6 +34,7 @@ include tools/crosstalk.mk
 include tools/update_test.mk
 include tools/lockstep.mk
 include tools/coef_read.mk
+include tools/reg_reset.mk
 include tests/proof/proof.mk
 include tests/handoff/compare.mk
 include tests/sg2/sg2.mk
@@ -132,6 +133,17 @@ build/eco/tb/scioto_bmc_tb.sv: tb/scioto_bmc_tb.sv eco/tb.patch
 	cp tb/scioto_bmc_tb.sv build/eco/tb/
 	cd build/eco && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
 
+# Release 1.4's testbench: release 1.1's with the register-reset read test
+.PHONY: eco-release14-tb
+eco-release14-tb: build/eco_release14/tb/scioto_bmc_tb.sv
+
+build/eco_release14/tb/scioto_bmc_tb.sv: tb/scioto_bmc_tb.sv eco/tb.patch eco/tb14.patch
+	rm -rf build/eco_release14/tb && mkdir -p build/eco_release14/tb
+	cp tb/scioto_bmc_tb.sv build/eco_release14/tb/
+	cd build/eco_release14 && for patch_file in eco/tb.patch eco/tb14.patch; do \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch_file || exit 1; \
+	done
+
 # Regenerate release 1.1's vectors apart and hold the committed ones to them
 eco-cases-check:
 	rm -rf build/eco/cases
@@ -154,9 +166,9 @@ ci:
 	scripts/run_ci.sh
 
 # ---------------------------------------------------------------------------
-# Sign-off of the two current releases, 1.3 for speed grade 1 and the speed
+# Sign-off of the two current releases, 1.4 for speed grade 1 and the speed
 # grade 2 build, each in whole with the project's scripts, on lanes of six
-# CPUs. Releases 1.0 to 1.2 are built again and held to the files that their
+# CPUs. Releases 1.0 to 1.3 are built again and held to the files that their
 # own sign-off runs judged (runs/judged.sha256), so their layout checks are
 # not repeated, and their function checks run on the last three CPUs. The
 # grade is built beside the builds of speed grade 1, and its sign-off starts
@@ -172,15 +184,15 @@ ci:
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_JOBS ?=
 SIGNOFF_J = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
-SIGNOFF_BUILT := -o gds -o eco -o eco-timing -o eco-timing13
-SIGNOFF_LANES := release_1.3 speed_grade_2 older_releases
-RELEASE13_CPUS ?= 0-5
+SIGNOFF_BUILT := -o gds -o eco -o eco-timing -o eco-timing13 -o eco-release14
+SIGNOFF_LANES := release_1.4 speed_grade_2 older_releases
+RELEASE14_CPUS ?= 0-5
 SG2_CPUS ?= 6-11
 OLDER_CPUS ?= 12-14
 
 .PHONY: signoff signoff-all signoff-older judged-record rebuilt-check
 
-signoff: eco-tb
+signoff: eco-tb eco-release14-tb
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	lane() { \
@@ -194,11 +206,11 @@ signoff: eco-tb
 	  return $$result; \
 	}; \
 	lane $(SG2_CPUS) speed_grade_2_build $(MAKE) --no-print-directory sg2 sg2-sources & grade_build=$$!; \
-	lane $(RELEASE13_CPUS) builds $(MAKE) --no-print-directory gds eco-timing13 eco-sources eco-timing-sources \
-	  eco-timing13-sources || status=1; \
+	lane $(RELEASE14_CPUS) builds $(MAKE) --no-print-directory gds eco-release14 eco-sources eco-timing-sources \
+	  eco-timing13-sources eco-release14-sources || status=1; \
 	wait $$grade_build || status=1; \
 	lane $(SG2_CPUS) speed_grade_2 $(MAKE) --no-print-directory signoff-sg2 SIGNOFF_JOBS=8 & grade=$$!; \
-	lane $(RELEASE13_CPUS) release_1.3 $(MAKE) --no-print-directory signoff-timing13 $(SIGNOFF_BUILT) \
+	lane $(RELEASE14_CPUS) release_1.4 $(MAKE) --no-print-directory signoff-release14 $(SIGNOFF_BUILT) \
 	  SIGNOFF_JOBS=8 & current=$$!; \
 	lane $(OLDER_CPUS) older_releases $(MAKE) --no-print-directory signoff-older $(SIGNOFF_BUILT) || status=1; \
 	wait $$current || status=1; \
@@ -212,11 +224,11 @@ signoff: eco-tb
 	exit $$status
 
 # Releases 1.0 to 1.3 rebuilt against the files that their sign-off runs
-# judged, then the function checks of releases 1.0 to 1.2, one after the other
+# judged, then the function checks of releases 1.0 to 1.3, one after the other
 signoff-older:
 	status=0; \
 	$(MAKE) --no-print-directory rebuilt-check || status=1; \
-	for config in $(DESIGN) $(DESIGN)_eco $(DESIGN)_timing; do \
+	for config in $(DESIGN) $(DESIGN)_eco $(DESIGN)_timing $(DESIGN)_timing13; do \
 	  $(PINNED) signoff run signoff/$$config.toml -j 12 --only lock,design,bench,coverage,mutants \
 	    --out build/signoff-$$config-function 2>&1 | tail -12 || status=1; \
 	done; \
@@ -349,7 +361,7 @@ signoff-timing: eco-timing
 # The coupling estimate of the newest release by class. A miss fails unless
 # signoff/pending lists it under crosstalk-classes, and a listed row fails
 # once nothing misses, so that it is taken out.
-XTALK_NEWEST ?= $(TIMING13_FLOW)
+XTALK_NEWEST ?= $(RELEASE14_FLOW)
 .PHONY: crosstalk-timing
 crosstalk-timing:
 	@log=$(XTALK_NEWEST)/final/crosstalk_classes.log; mkdir -p $(XTALK_NEWEST)/final; \
@@ -427,6 +439,58 @@ eco-timing13-function: eco-timing13-sources
 handoff-timing13: eco-timing13
 	$(MAKE) handoff check-handoff FLOW=$(TIMING13_FLOW) $(TIMING13_ECO) CHECKS=$(TIMING13_CHECKS) \
 	  -o $(TIMING13_FLOW)/final/$(DESIGN).gds -o $(TIMING13_FLOW)/final/$(DESIGN).def
+
+# Whole sign-off of release 1.4, the register-reset ECO on release 1.3's
+# layout, and the same project scripts on it. The coupling estimates of
+# releases 1.0 to 1.3 are reported beside it, and fail the target only when
+# they cannot be made.
+RELEASE14_SIGNOFF := build/signoff-release14
+RELEASE14_CHECKS := build/checks/release14
+RELEASE14_FINAL := $(RELEASE14_FLOW)/final/$(DESIGN)
+
+.PHONY: signoff-release14 signoff-release14-full signoff-release14-record handoff-release14
+.PHONY: eco-release14-sources eco-release14-function
+signoff-release14: eco-release14
+	status=0; \
+	$(MAKE) signoff-release14-full || status=1; \
+	$(MAKE) handoff-compare-release14 COMPARE_SIGNOFF=$(RELEASE14_SIGNOFF) COMPARE_CPUS=$(BACKEND_CPUS) \
+	  COMPARE_THREADS=$(BACKEND_THREADS) || status=1; \
+	$(MAKE) lockup-links LOCKUP_DEF=$(RELEASE14_FINAL).def LOCKUP_SPEF=$(RELEASE14_SIGNOFF)/parasitics \
+	  LOCKUP_DIR=$(RELEASE14_CHECKS)/lockup_links || status=1; \
+	mkdir -p $(RELEASE14_CHECKS); \
+	python3 scripts/power_breakdown.py $(RELEASE14_SIGNOFF) | tee $(RELEASE14_CHECKS)/power_breakdown.rpt || status=1; \
+	$(MAKE) risks LOCKUP_DEF=$(RELEASE14_FINAL).def LOCKUP_SPEF=$(RELEASE14_SIGNOFF)/parasitics \
+	  RISKS_DIR=$(RELEASE14_CHECKS)/risks RISK_CONGESTION=$(RELEASE14_FLOW)/eco/congestion.rpt \
+	  RISK_ROUTE_LOG=$(RELEASE14_FLOW)/eco/eco.log || status=1; \
+	$(MAKE) reports STAGE=final FLOW=$(RELEASE14_FLOW) $(RELEASE14_ECO) || status=1; \
+	$(MAKE) check-floorplan STAGE=final FLOW=$(RELEASE14_FLOW) $(RELEASE14_ECO) || status=1; \
+	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist FLOW=$(RELEASE14_FLOW) $(RELEASE14_ECO) CHECKS=$(RELEASE14_CHECKS) \
+	  SCAN_NETLIST=$(RELEASE14_FINAL).v XCHECK_RTL=build/eco_release14/rtl XCHECK_NETLIST=$(RELEASE14_FINAL).v || status=1; \
+	$(call XTALK_REPORT_ONLY,build/flow) || status=1; \
+	$(call XTALK_REPORT_ONLY,build/flow_eco) || status=1; \
+	$(call XTALK_REPORT_ONLY,$(TIMING_FLOW)) || status=1; \
+	$(call XTALK_REPORT_ONLY,$(TIMING13_FLOW)) || status=1; \
+	$(MAKE) crosstalk-timing || status=1; \
+	$(MAKE) update-sequences coef-read lockstep proof reg-reset-read reg-reset-read-broken || status=1; \
+	exit $$status
+
+signoff-release14-full: eco-release14 eco-release14-sources
+	$(PINNED) signoff run signoff/$(DESIGN)_release14.toml $(SIGNOFF_J) --out $(RELEASE14_SIGNOFF)
+
+signoff-release14-record: eco-release14 eco-release14-sources
+	signoff run signoff/$(DESIGN)_release14.toml --record --out $(RELEASE14_SIGNOFF)
+
+# Release 1.4's RTL, with all four patches, and its testbench
+eco-release14-sources: eco-release14-rtl eco-release14-tb
+
+eco-release14-function: eco-release14-sources
+	signoff run signoff/$(DESIGN)_release14.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-release14-function
+
+# Hand-off views of release 1.4, from its ECO's final database
+handoff-release14: eco-release14
+	$(MAKE) handoff check-handoff FLOW=$(RELEASE14_FLOW) $(RELEASE14_ECO) CHECKS=$(RELEASE14_CHECKS) \
+	  -o $(RELEASE14_FLOW)/final/$(DESIGN).gds -o $(RELEASE14_FLOW)/final/$(DESIGN).def
 
 # Hand-off views of release 1.1, from the ECO's final database, read back
 # like release 1.0's. The final stage is made by the ECO, never by the flow's
@@ -569,11 +633,11 @@ check-handoff-broken: $(FLOW)/final/$(DESIGN).def $(FLOW)/final/$(DESIGN).gds
 	  -o $(FLOW)/final/$(DESIGN).def -o $(FLOW)/final/$(DESIGN).gds
 
 # ---------------------------------------------------------------------------
-# Speed grade 2: release 1.3's RTL with the grade's timing patch, laid out
+# Speed grade 2: release 1.4's RTL with the grade's timing patch, laid out
 # anew at 846.5 ps with its own constraints, floorplan and router settings
 SG2_FLOW := build/flow_sg2
 SG2_DIR := build/sg2
-SG2_PATCH := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/sg2.patch
+SG2_PATCH := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/release14.patch eco/sg2.patch
 SG2 = FLOW=$(SG2_FLOW) FUNC_SDC=constraints/sg2/func.sdc FLOW_SETTINGS=flow/sg2/settings.tcl \
   SYNTH_SCRIPT=tools/synth_sg2.tcl ROUTER_SETTINGS=tools/router_settings_sg2.tcl RTL="$$(echo $(SG2_DIR)/rtl/*.sv)"
 SG2_SIGNOFF := build/signoff-sg2
@@ -585,7 +649,7 @@ SG2_FINAL := $(SG2_FLOW)/final/$(DESIGN)
 sg2-rtl:
 	$(MAKE) --no-print-directory eco-rtl ECO_DIR=$(SG2_DIR) ECO_FLOW=$(SG2_FLOW) ECO_PATCH="$(SG2_PATCH)"
 
-sg2-sources: sg2-rtl eco-tb
+sg2-sources: sg2-rtl eco-release14-tb
 
 sg2-place: sg2-rtl
 	$(MAKE) --no-print-directory place $(SG2)

@@ -49,7 +49,7 @@
   "bench": {
     "top": "scioto_bmc_tb",
     "files": [
-      "build/eco/tb/scioto_bmc_tb.sv"
+      "build/eco_release14/tb/scioto_bmc_tb.sv"
     ],
     "inc": [],
     "data": [

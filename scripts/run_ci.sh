@@ -62,7 +62,7 @@ export COEF_READ_CPUS=${rest[-1]}
 echo "ci: function checks on CPUs $function_cpus, other steps on CPUs $other_cpus"
 
 # Sign-off function checks of release 1.0, beside the other steps. Those of
-# releases 1.1 to 1.3 compile a testbench whose model takes over 20 minutes
+# releases 1.1 to 1.4 compile a testbench whose model takes over 20 minutes
 # to build, so they run in make signoff. Count twelve cores for the sign-off
 # command, although the lane has fewer: it starts a model build only while a
 # counted core is free, and with fewer than nine the bench, coverage and
@@ -78,6 +78,7 @@ step model "${others[@]}" make model
 step cases "${others[@]}" make cases-check
 step eco-cases "${others[@]}" make eco-cases-check
 step eco-timing13-sources "${others[@]}" make eco-timing13-sources
+step eco-release14-sources "${others[@]}" make eco-release14-sources
 
 # Speed grade 2, beside speed grade 1's steps once the patched sources are
 # in place: its sample input proof and lockstep simulation, its layout
@@ -96,6 +97,9 @@ sg2_pid=$!
 
 step timing13-design "${others[@]}" signoff run signoff/scioto_bmc_timing13.toml --only lock,design \
   --out build/signoff-timing13-design
+step release14-design "${others[@]}" signoff run signoff/scioto_bmc_release14.toml --only lock,design \
+  --out build/signoff-release14-design
+step reg-reset "${others[@]}" make reg-reset-read reg-reset-read-broken REG_RESET_CPUS="${rest[-1]}"
 step update-sequences "${others[@]}" make update-sequences
 step coef-read "${others[@]}" make coef-read
 step lockstep "${others[@]}" make lockstep

@@ -1,8 +1,8 @@
 include = "signoff/scioto_bmc_sg2.limits.toml"
 design = "designs/scioto_bmc_sg2.json"
 
-# Speed grade 2, release 1.3's RTL with the grade's timing patch, laid out
-# anew at 846.5 ps. The patched RTL and release 1.1's testbench are built by
+# Speed grade 2, release 1.4's RTL with the grade's timing patch, laid out
+# anew at 846.5 ps. The patched RTL and release 1.4's testbench are built by
 # make sg2-sources, the layout by make sg2.
 [vars]
 flow = "build/flow_sg2"
@@ -131,7 +131,7 @@ reason = "command held in clk_reg port registers while the request is up, copied
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_handshake.core_rdata"]
-reason = "read data held in clk_core while the acknowledge is up, loaded into reg_rdata when the synchronized acknowledge rises"
+reason = "read data loaded in clk_core only in the cycle in which the acknowledge rises and held until the next command is served, which needs the request to fall and rise again; reg_rdata takes it when the synchronized acknowledge rises, and the register reset does not clear it, so an acknowledge already in the port's synchronizer carries it"
 
 # Scan, added after synthesis
 [[inserted]]

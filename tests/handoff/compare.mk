@@ -1,15 +1,15 @@
 # Hand-off timing views against sign-off timing
 
-# The layout's own sign-off configuration, e.g. signoff/scioto_bmc_timing.toml
-# for build/flow_timing and signoff/scioto_bmc_timing13.toml for
-# build/flow_timing13
+# The layout's own sign-off configuration, e.g. signoff/scioto_bmc_timing13.toml
+# for build/flow_timing13 and signoff/scioto_bmc_release14.toml for
+# build/flow_release14
 COMPARE_CONFIG ?= signoff/$(DESIGN)$(patsubst flow%,%,$(notdir $(FLOW))).toml
 COMPARE_DIR ?= build/handoff_compare/$(notdir $(FLOW))
 COMPARE_CPUS ?= 4-5
 COMPARE_THREADS ?= 2
 COMPARE_TOLERANCE ?= 3
 COMPARE_CORNERS ?= SS FF
-COMPARE_VIEWS ?= $(if $(filter build/flow_timing,$(FLOW)),handoff-timing,$(if $(filter build/flow_timing13,$(FLOW)),handoff-timing13,$(if $(filter build/flow_sg2,$(FLOW)),handoff-sg2)))
+COMPARE_VIEWS ?= $(if $(filter build/flow_timing,$(FLOW)),handoff-timing,$(if $(filter build/flow_timing13,$(FLOW)),handoff-timing13,$(if $(filter build/flow_release14,$(FLOW)),handoff-release14,$(if $(filter build/flow_sg2,$(FLOW)),handoff-sg2))))
 COMPARE_SIGNOFF ?= $(COMPARE_DIR)/signoff
 
 # Write bits 31 and 30 are read by no register, as the sign-off
@@ -21,7 +21,7 @@ COMPARE := taskset -c $(COMPARE_CPUS) $(PYTHON) scripts/compare_handoff_timing.p
   --no-path $(foreach port,$(COMPARE_NO_PATH),'$(port)')
 
 .PHONY: handoff-compare handoff-compare-signoff handoff-compare-views handoff-compare-broken
-.PHONY: handoff-compare-timing13
+.PHONY: handoff-compare-timing13 handoff-compare-release14
 
 # Sign-off's slack checks give the parasitics and the Liberty files. They run
 # again only when the final DEF or the configuration is newer than their
@@ -50,7 +50,7 @@ handoff-compare-signoff:
 # parasitics. The readback goes to this folder.
 handoff-compare-views: handoff-compare-signoff
 	@test -n "$(COMPARE_VIEWS)" || { echo "handoff-compare-views: FAIL, no view target for $(FLOW); give COMPARE_VIEWS"; exit 1; }
-	$(MAKE) $(COMPARE_VIEWS) -o eco-timing -o eco-timing13 -o sg2 BACKEND_CPUS=$(COMPARE_CPUS) \
+	$(MAKE) $(COMPARE_VIEWS) -o eco-timing -o eco-timing13 -o eco-release14 -o sg2 BACKEND_CPUS=$(COMPARE_CPUS) \
 	  BACKEND_THREADS=$(COMPARE_THREADS) HANDOFF_CHECK=$(abspath $(COMPARE_DIR))/check_handoff \
 	  VIEW_PARASITICS=$(abspath $(COMPARE_SIGNOFF))/parasitics
 
@@ -64,6 +64,11 @@ handoff-compare: handoff-compare-signoff
 handoff-compare-timing13:
 	$(MAKE) handoff-compare-views FLOW=build/flow_timing13
 	$(MAKE) handoff-compare FLOW=build/flow_timing13
+
+# Release 1.4's views, the same way
+handoff-compare-release14:
+	$(MAKE) handoff-compare-views FLOW=build/flow_release14
+	$(MAKE) handoff-compare FLOW=build/flow_release14
 
 # The same for speed grade 2, with its own constraints
 .PHONY: handoff-compare-sg2

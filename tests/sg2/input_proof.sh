@@ -8,11 +8,11 @@ fault=${SG2_PROOF_FAULT:-}
 cpus=${SG2_PROOF_CPUS:-0}
 limit=${SG2_PROOF_TIMEOUT:-600}
 grade_rtl=${SG2_PROOF_GRADE_RTL:-build/sg2/rtl}
-release_rtl=${SG2_PROOF_RELEASE_RTL:-build/eco_timing13/rtl}
+release_rtl=${SG2_PROOF_RELEASE_RTL:-build/eco_release14/rtl}
 prover=${SG2_PROOF_SBY:-sby}
 here=$(cd "$(dirname "$0")" && pwd)
 unit=bmc_sample_input.sv
-label="speed grade 2's sample input${fault:+ with the $fault fault} against release 1.3's"
+label="speed grade 2's sample input${fault:+ with the $fault fault} against release 1.4's"
 
 rm -rf "$work" && mkdir -p "$work/grade" "$work/release" || exit 1
 

@@ -4,11 +4,11 @@ SG2_PROOF_DIR ?= build/sg2_proof
 SG2_PROOF_CPUS ?= 0
 SG2_PROOF_TIMEOUT ?= 600
 SG2_PROOF_ENV = SG2_PROOF_CPUS=$(SG2_PROOF_CPUS) SG2_PROOF_TIMEOUT=$(SG2_PROOF_TIMEOUT) \
-  SG2_PROOF_GRADE_RTL=$(or $(SG2_DIR),build/sg2)/rtl SG2_PROOF_RELEASE_RTL=build/eco_timing13/rtl
+  SG2_PROOF_GRADE_RTL=$(or $(SG2_DIR),build/sg2)/rtl SG2_PROOF_RELEASE_RTL=build/eco_release14/rtl
 
 .PHONY: sg2-input-proof sg2-input-proof-broken
 
-sg2-input-proof: sg2-rtl eco-timing13-rtl
+sg2-input-proof: sg2-rtl eco-release14-rtl
 	$(SG2_PROOF_ENV) SG2_PROOF_WORK=$(SG2_PROOF_DIR)/grade tests/sg2/input_proof.sh
 
 # ---------------------------------------------------------------------------
@@ -21,7 +21,7 @@ SG2_PROOF_FAULTS := pin_mask valid_not_reset unmasked outside no_prover
 # reset, and no mask, each with its own counterexample. The fourth changes
 # another file of the grade, which the proof of one unit does not cover, and
 # the last runs the unchanged grade with a prover that is not installed.
-sg2-input-proof-broken: sg2-rtl eco-timing13-rtl
+sg2-input-proof-broken: sg2-rtl eco-release14-rtl
 	mkdir -p $(SG2_PROOF_DIR)
 	SECONDS=0; status=0; \
 	valid_line=$$(grep -n 'assert (grade_valid == release_valid)' tests/sg2/input_proof.sv | cut -d: -f1); \
