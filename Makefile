@@ -184,6 +184,10 @@ ci:
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_JOBS ?=
 SIGNOFF_J = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+# --record writes the current builds' figures to runs/signoff.csv, after a
+# change that moves them
+SIGNOFF_RECORD ?=
 SIGNOFF_BUILT := -o gds -o eco -o eco-timing -o eco-timing13 -o eco-release14
 SIGNOFF_LANES := release_1.4 speed_grade_2 older_releases
 RELEASE14_CPUS ?= 0-5
@@ -359,13 +363,14 @@ signoff-timing: eco-timing
 	exit $$status
 
 # The coupling estimate of the newest release by class. A miss fails unless
-# signoff/pending lists it under crosstalk-classes, and a listed row fails
-# once nothing misses, so that it is taken out.
+# signoff/pending lists it under XTALK_KEY, and a listed row fails once
+# nothing misses, so that it is taken out.
 XTALK_NEWEST ?= $(RELEASE14_FLOW)
+XTALK_KEY ?= crosstalk-classes
 .PHONY: crosstalk-timing
 crosstalk-timing:
 	@log=$(XTALK_NEWEST)/final/crosstalk_classes.log; mkdir -p $(XTALK_NEWEST)/final; \
-	listed=$$(grep -s '^crosstalk-classes ' signoff/pending); \
+	listed=$$(grep -s '^$(XTALK_KEY) ' signoff/pending); \
 	if $(MAKE) --no-print-directory crosstalk-classes FLOW=$(XTALK_NEWEST) > $$log 2>&1; then \
 	  grep "^crosstalk-classes" $$log; \
 	  if [ -n "$$listed" ]; then echo "crosstalk-timing: FAIL, nothing misses, so take the row out of signoff/pending"; exit 1; fi; \
@@ -475,7 +480,7 @@ signoff-release14: eco-release14
 	exit $$status
 
 signoff-release14-full: eco-release14 eco-release14-sources
-	$(PINNED) signoff run signoff/$(DESIGN)_release14.toml $(SIGNOFF_J) --out $(RELEASE14_SIGNOFF)
+	$(PINNED) signoff run signoff/$(DESIGN)_release14.toml $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(RELEASE14_SIGNOFF)
 
 signoff-release14-record: eco-release14 eco-release14-sources
 	signoff run signoff/$(DESIGN)_release14.toml --record --out $(RELEASE14_SIGNOFF)
@@ -669,9 +674,9 @@ sg2-equivalence: sg2-place
 	$(MAKE) --no-print-directory equivalence EQ_STAGE=place $(SG2)
 
 # The coupling estimate of the grade by class. A miss fails unless
-# signoff/pending lists it, as for release 1.3.
+# signoff/pending lists it under its own key.
 crosstalk-sg2:
-	$(MAKE) --no-print-directory crosstalk-timing XTALK_NEWEST=$(SG2_FLOW) $(SG2)
+	$(MAKE) --no-print-directory crosstalk-timing XTALK_NEWEST=$(SG2_FLOW) XTALK_KEY=crosstalk-classes-sg2 $(SG2)
 
 # Whole sign-off of the grade and the project's scripts on its layout
 signoff-sg2: sg2
@@ -701,7 +706,7 @@ signoff-sg2: sg2
 	exit $$status
 
 signoff-sg2-full: sg2 sg2-sources
-	$(PINNED) signoff run signoff/$(DESIGN)_sg2.toml $(SIGNOFF_J) --out $(SG2_SIGNOFF)
+	$(PINNED) signoff run signoff/$(DESIGN)_sg2.toml $(SIGNOFF_J) $(SIGNOFF_RECORD) --out $(SG2_SIGNOFF)
 
 signoff-sg2-record: sg2 sg2-sources
 	signoff run signoff/$(DESIGN)_sg2.toml --record --out $(SG2_SIGNOFF)
