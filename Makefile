@@ -638,40 +638,58 @@ check-handoff-broken: $(FLOW)/final/$(DESIGN).def $(FLOW)/final/$(DESIGN).gds
 	  -o $(FLOW)/final/$(DESIGN).def -o $(FLOW)/final/$(DESIGN).gds
 
 # ---------------------------------------------------------------------------
-# Speed grade 2: release 1.4's RTL with the grade's timing patch, laid out
-# anew at 846.5 ps with its own constraints, floorplan and router settings
+# Speed grade 2: release 1.4's RTL with the grade's timing patch. The grade
+# is laid out anew at 846.5 ps from release 1.3's RTL and its timing patch,
+# with its own constraints, floorplan and router settings, and release 1.4's
+# register-reset change is then made as an ECO on that layout, as for speed
+# grade 1. Laid out anew from release 1.4's RTL, the grade missed the
+# coupling estimate by 16.7 ps on the update's leak sum.
+SG2_BASE_FLOW := build/flow_sg2_base
+SG2_BASE_DIR := build/sg2_base
+SG2_BASE_PATCH := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/sg2.patch
+SG2_SETTINGS := FUNC_SDC=constraints/sg2/func.sdc FLOW_SETTINGS=flow/sg2/settings.tcl \
+  SYNTH_SCRIPT=tools/synth_sg2.tcl ROUTER_SETTINGS=tools/router_settings_sg2.tcl
+SG2_BASE = FLOW=$(SG2_BASE_FLOW) $(SG2_SETTINGS) RTL="$$(echo $(SG2_BASE_DIR)/rtl/*.sv)"
 SG2_FLOW := build/flow_sg2
 SG2_DIR := build/sg2
 SG2_PATCH := eco/rtl.patch eco/timing.patch eco/timing13.patch eco/release14.patch eco/sg2.patch
-SG2 = FLOW=$(SG2_FLOW) FUNC_SDC=constraints/sg2/func.sdc FLOW_SETTINGS=flow/sg2/settings.tcl \
-  SYNTH_SCRIPT=tools/synth_sg2.tcl ROUTER_SETTINGS=tools/router_settings_sg2.tcl RTL="$$(echo $(SG2_DIR)/rtl/*.sv)"
+SG2_ECO := ECO_FLOW=$(SG2_FLOW) ECO_DIR=$(SG2_DIR) ECO_RELEASE=$(SG2_BASE_FLOW) ECO_PATCH="$(SG2_PATCH)" \
+  ECO_REGISTERS=eco/release14_registers.txt ECO_PREFIX=eco14_ ECO_LABEL="speed grade 2 before release 1.4" \
+  ECO_OPTIONS="$(RELEASE14_OPTIONS)" $(SG2_SETTINGS)
+SG2 = FLOW=$(SG2_FLOW) $(SG2_ECO)
 SG2_SIGNOFF := build/signoff-sg2
 SG2_CHECKS := build/checks/sg2
 SG2_FINAL := $(SG2_FLOW)/final/$(DESIGN)
 
-.PHONY: sg2-rtl sg2-sources sg2-place sg2-cts sg2 sg2-function sg2-equivalence
+.PHONY: sg2-rtl sg2-base-rtl sg2-sources sg2-place sg2-cts sg2-base sg2 sg2-function sg2-equivalence
 .PHONY: signoff-sg2 signoff-sg2-full signoff-sg2-record handoff-sg2 crosstalk-sg2
 sg2-rtl:
-	$(MAKE) --no-print-directory eco-rtl ECO_DIR=$(SG2_DIR) ECO_FLOW=$(SG2_FLOW) ECO_PATCH="$(SG2_PATCH)"
+	$(MAKE) --no-print-directory eco-rtl $(SG2_ECO)
+
+sg2-base-rtl:
+	$(MAKE) --no-print-directory eco-rtl ECO_DIR=$(SG2_BASE_DIR) ECO_FLOW=$(SG2_BASE_FLOW) ECO_PATCH="$(SG2_BASE_PATCH)"
 
 sg2-sources: sg2-rtl eco-release14-tb
 
-sg2-place: sg2-rtl
-	$(MAKE) --no-print-directory place $(SG2)
+sg2-place: sg2-base-rtl
+	$(MAKE) --no-print-directory place $(SG2_BASE)
 
 sg2-cts: sg2-place
-	$(MAKE) --no-print-directory cts $(SG2)
+	$(MAKE) --no-print-directory cts $(SG2_BASE)
 
-sg2: sg2-cts
-	$(MAKE) --no-print-directory gds $(SG2)
+sg2-base: sg2-cts
+	$(MAKE) --no-print-directory gds $(SG2_BASE)
+
+sg2: sg2-base
+	$(MAKE) --no-print-directory eco $(SG2_ECO)
 
 # The grade's RTL with release 1.1's testbench unchanged
 sg2-function: sg2-sources
 	signoff run signoff/$(DESIGN)_sg2.toml --only lock,design,bench,coverage,mutants --out build/signoff-sg2-function
 
-# Equivalence of the placed netlist to the grade's RTL
+# Equivalence of the grade's placed netlist, before the ECO, to its RTL
 sg2-equivalence: sg2-place
-	$(MAKE) --no-print-directory equivalence EQ_STAGE=place $(SG2)
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=place $(SG2_BASE)
 
 # The coupling estimate of the grade by class. A miss fails unless
 # signoff/pending lists it under its own key.
@@ -694,12 +712,12 @@ signoff-sg2: sg2
 	  python3 scripts/power_breakdown.py $(SG2_SIGNOFF) | tee $(SG2_CHECKS)/power_breakdown.rpt || status=1; \
 	fi; \
 	$(MAKE) risks LOCKUP_DEF=$(SG2_FINAL).def LOCKUP_SPEF=$(SG2_SIGNOFF)/parasitics RISKS_DIR=$(SG2_CHECKS)/risks \
-	  RISK_CONGESTION=$(SG2_FLOW)/route/congestion.rpt RISK_ROUTE_LOG=$(SG2_FLOW)/route/route.log \
+	  RISK_CONGESTION=$(SG2_FLOW)/eco/congestion.rpt RISK_ROUTE_LOG=$(SG2_FLOW)/eco/eco.log \
 	  FUNC_SDC=constraints/sg2/func.sdc || status=1; \
 	$(MAKE) reports STAGE=final $(SG2) || status=1; \
-	$(MAKE) check-floorplan STAGE=place $(SG2) || status=1; \
+	$(MAKE) check-floorplan STAGE=place $(SG2_BASE) || status=1; \
 	$(MAKE) check-floorplan STAGE=final $(SG2) || status=1; \
-	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist FLOW=$(SG2_FLOW) CHECKS=$(SG2_CHECKS) \
+	$(MAKE) scan-shift reset-xcheck reset-xcheck-netlist $(SG2) CHECKS=$(SG2_CHECKS) \
 	  SCAN_NETLIST=$(SG2_FINAL).v XCHECK_RTL=$(SG2_DIR)/rtl XCHECK_NETLIST=$(SG2_FINAL).v || status=1; \
 	$(MAKE) crosstalk-sg2 || status=1; \
 	$(MAKE) lockstep-pair LOCKSTEP_PAIR=sg2 LOCKSTEP_PAIR_CPUS=$(BACKEND_CPUS) || status=1; \

@@ -1,3 +1,3 @@
-# The handshake's read data leaves the register reset, so its next state no
-# longer depends on the handshake's reset
+# The handshake's read data no longer clears in the register reset, so its
+# next state changes
 u_reg_handshake.core_rdata*

@@ -90,7 +90,7 @@ echo "ci: sg2 started at $(date +%H:%M:%S)"
   "${others[@]}" make lockstep-pair LOCKSTEP_PAIR=sg2 LOCKSTEP_PAIR_CPUS="${rest[4]},${rest[5]}"
   "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --only lock,design --out build/signoff-sg2-design
   "${others[@]}" make sg2-equivalence
-  "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --early build/flow_sg2/place/scioto_bmc.def \
+  "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --early build/flow_sg2_base/place/scioto_bmc.def \
     --out build/signoff-sg2-early
 ) > build/ci/sg2.log 2>&1 &
 sg2_pid=$!
