@@ -18,7 +18,12 @@ specification, the interface document and release 1.2's RTL, and added cases
 28 to 30. Speed grade 2's timing patch (``eco/sg2.patch``), which registers
 each ADC pin alone and zeroes an invalid group behind the registers, was
 reviewed apart from its design against the specification, the interface
-document and release 1.3's RTL, and added cases 32 to 34. Each row gives the
+document and release 1.3's RTL, and added cases 32 to 34. Release 1.4
+adds cases 35 and 36, a defect of the register handshake and a gap in the
+shift constraints, both found in release 1.3's layout, and case 37, which
+the review of release 1.4's patch (``eco/release14.patch``) found when it
+was reviewed apart from its design against the specification, the interface
+document and release 1.3's RTL. Each row gives the
 failing case as found, the fix that the specification now carries, and the
 test or run that covers it. Runs are named as in the testbench's test plan and
 the flow's run records.
@@ -382,6 +387,56 @@ the flow's run records.
      - sign-off bench check on the grade's RTL (``make sg2-function`` and
        ``make signoff-sg2``); ``make lockstep-pair LOCKSTEP_PAIR=sg2``
        compares every output cycle and register transfer with release 1.1
+   * - 35
+     - A read acknowledged in the ``clk_reg`` edges before a register reset
+       acts carries ``reg_rdata`` zero. ``rst_reg_n`` resets the core side
+       of the handshake through its own synchronizer, 3 to 4 ``clk_core``
+       cycles after the pin falls, and that reset cleared ``core_rdata``,
+       while an acknowledge already in the port's synchronizer still raised
+       ``reg_ack`` at ``a``, ``a + 1`` or ``a + 2`` (``a`` the first edge
+       that samples the pin low) and loaded ``reg_rdata`` from it. In
+       release 1.3 every such acknowledge at ``a + 1`` and ``a + 2`` carried
+       zero, and so did those at ``a`` when the pin fell more than about
+       three ``clk_core`` cycles before ``a``.
+     - serious
+     - Release 1.4 loads ``core_rdata`` only in the cycle in which
+       ``core_ack`` rises and leaves it out of the register reset. The
+       interface document (Resets in a transfer) and the specification
+       (Resets) give the outcome, including the acknowledge that can fall
+       at ``a + 2`` with ``reg_req`` still high.
+     - the ``reset_reg`` run of the testbench with ``eco/tb14.patch``
+       (sign-off bench check of releases 1.4 and the grade); ``make
+       reg-reset-read`` and ``make reg-reset-read-broken``, on which
+       release 1.3 fails with 61 errors
+   * - 36
+     - The shift constraints held every scan flop's SE pin at 1 by case
+       analysis, so the scan enable's tree was timed to no SE pin in either
+       mode, while the integration notes said that ``scan_en`` is timed in
+       shift. Timed, release 1.3's layout misses hold at the SE pins of 21
+       flops on late clock leaves in shift, by up to 16.3 ps at SS, 17.2 ps
+       at TT and 12.3 ps at FF.
+     - serious
+     - The shift constraints time ``scan_en`` to every SE pin against the
+       mean clock arrival. Release 1.4's ECO and the grade's routing stage
+       put hold buffers on the scan enable's paths to SE pins under 15 ps of
+       hold slack, with every other cell and net held.
+     - sign-off's shift timing at SS, TT and FF (``make
+       signoff-release14`` and ``make signoff-sg2``)
+   * - 37
+     - The specification's Minimum reset lengths gave 2 cycles of each
+       clock as the need behind the 20 ns of ``rst_reg_n``. The binding
+       condition is that the port's reset, up to 4 ``clk_reg`` cycles after
+       the pin falls, acts before the core side leaves its reset, 3
+       ``clk_core`` cycles after the pin rises, which needs more than
+       17.3 ns (17.5 ns in speed grade 2). Below that a request that the
+       port still holds is served again. Releases 1.3 and 1.4 behave alike
+       here.
+     - minor
+     - The RTL needs no change, and the 20 ns minimum stands, 2.7 ns above
+       the condition. The specification's table now states the condition.
+     - no test in the repository. The review's unit-level simulation with
+       low times of 10 to 25 ns showed repeated service below 17.5 ns and
+       none from 17.5 ns on, and it is not kept
 
 The same review worked these cases through without finding a fault:
 accumulators at plus and minus (2^23 - 1), STEP 0 to 15, coefficients at
@@ -549,6 +604,43 @@ No lockstep simulation, equivalence check or netlist simulation of the
 grade was part of this review. Of its netlist and layout, only the register
 names and the fanout report of case 33 were read, and its scan chains and
 timing were not reviewed.
+
+The review of release 1.4's patch worked these cases through without
+finding a fault in the RTL, with the reasoning cycle by cycle:
+
+- A read whose acknowledge rises at ``a``, ``a + 1`` or ``a + 2``.
+  ``core_rdata`` was loaded when ``core_ack`` rose, before the first
+  acknowledge flop took it, and the register reset leaves it. The next load
+  of ``core_rdata`` needs a new service, at the earliest 6 ``clk_core`` edges
+  after the pin rises, which is after the port's last load at ``a + 2``.
+- ``reg_ack`` falling early. It shows ``core_ack`` two edges late, and the
+  core side clears ``core_ack`` only 3 to 4 ``clk_core`` cycles after the
+  pin falls, so an early fall can come only at ``a + 2``.
+- A command served in the first or the last cycle of the core side's reset.
+  The reset wins in the first, so a write served there takes effect without
+  an acknowledge, and nothing can be served in the last.
+- A request raised after the reset or held through it, the core reset alone
+  and both resets together, and power-up with ``core_rdata`` unknown, which
+  reaches ``reg_rdata`` only through a load that follows a service.
+- The crossing of ``core_rdata`` into ``clk_reg``. ``reg_rdata`` samples it
+  only at the edge after the synchronized acknowledge rises, at least two
+  ``clk_reg`` cycles after ``core_rdata`` last changed, and the next change
+  needs the request to fall and rise again.
+- Scan. No register is added or removed, so the chains keep their lengths.
+
+A unit-level simulation of the port, the handshake, the calibration control
+and the reset synchronizers from an unknown start (144 runs at both periods,
+three reset kinds, two low times and six transfer kinds, 174,672 trials)
+found no wrong read data on release 1.4 and failed on release 1.3, and
+formal checks of the two units and of an abstract two-clock model (2-bit
+read data) proved that ``core_rdata`` changes only as ``core_ack`` rises and
+that every load of ``reg_rdata`` takes the latest served data. These
+benches were run for the review and are not kept in the repository. The
+review corrected the interface document's edge of the early fall (``a + 2``,
+not ``a + 1``), the cycles of the core side's reset (3 to 4) and the
+statement that the core side sees the request fall, since its own reset cuts
+the command off first, and found case 37. It did not cover the ECO netlist,
+gate-level simulation, metastability or ``TERMS`` 3 and 2.
 
 Speed grade 2 plan
 ------------------

@@ -163,9 +163,10 @@ A transfer is a four-phase handshake on ``clk_reg``:
 4. The block lowers ``reg_ack``. You may raise the next ``reg_req`` once you
    see ``reg_ack`` low.
 
-``reg_rdata`` keeps its value until the next acknowledge. A request that is
-lowered before its acknowledge is a protocol error, and its outcome is not
-defined.
+``reg_rdata`` keeps its value until the next acknowledge or register reset.
+A request that is lowered before its acknowledge is a protocol error, and
+its outcome is not defined. ``clk_reg`` may stop while ``reg_req`` and
+``reg_ack`` are low and neither reset is asserted.
 
 The request crosses into ``clk_core`` and the acknowledge back into
 ``clk_reg`` through synchronizers of two flip-flops. Address, data and the
@@ -191,9 +192,9 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. An address that is not listed reads as zero,
-ignores writes and is acknowledged as usual. A write to a read-only register
-is acknowledged and ignored. Bits that the table does not list read as zero.
-No read has a side effect.
+ignores writes and is acknowledged as usual. A write to a read-only register,
+PROFILE_UPPER included, is acknowledged at once in any phase and ignored.
+Bits that the table does not list read as zero. No read has a side effect.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +239,8 @@ No read has a side effect.
      - ``TERMS = 4`` only: term 3 of row ``row`` (row bits 39 to 30) in
        ``[9:0]``
 
-CONTROL resets to FREEZE 0, PROFILE 0 and STEP 7. The update shifts each
-accumulator right by STEP + 8 bits.
+CONTROL resets to FREEZE 0, PROFILE 0 and STEP 7. The update divides each
+accumulator by 2^(STEP + 8), rounded to nearest with ties to even.
 
 Release 1.1 adds no register and no field, and every reset value is
 unchanged. Its update also reads ITERATION, which picks the phase that the
@@ -347,21 +348,31 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Event
      - Outcome
    * - ``rst_core_n`` asserted before the core serves a request
-     - the request waits; it is served once, after the core leaves reset,
-       and CONTROL writes and PROFILE accesses wait further for the clear and
-       load
+     - the request waits and is served once. A plain command is served at
+       edge ``E0 + 3``, where ``E0`` is the first ``clk_core`` edge that
+       samples ``rst_core_n`` high, so a STATUS read then returns PHASE 1
+       (CLEAR). CONTROL writes and PROFILE accesses wait further for the
+       clear and load
    * - ``rst_core_n`` asserted during the LOAD of an accepted CONTROL write
      - the write is lost with the rest of CONTROL, and its request, which is
        not yet acknowledged, is served once after the clear and load
    * - ``rst_core_n`` asserted after the core has served a request
      - ``reg_ack`` still rises with the data already served, exactly once
    * - ``rst_reg_n`` asserted in a transfer
-     - the port acts normally for the 3 ``clk_reg`` edges that the reset takes
-       through its synchronizer. From then until 3 edges after ``rst_reg_n``
-       rises, ``reg_ack`` is low, ``reg_rdata`` is zero, and the core side
-       sees the request fall. A write that the core accepted before it saw the
-       request fall has taken effect; repeat any transfer that was not
-       acknowledged
+     - with ``a`` the first ``clk_reg`` edge that samples ``rst_reg_n`` low,
+       the port acts normally at edges ``a`` to ``a + 2``, while the reset
+       passes its synchronizer, except that ``reg_ack`` can fall at ``a + 2``
+       with ``reg_req`` still high. The core side of the handshake is reset
+       3 to 4 ``clk_core`` cycles after the pin falls, which can end its
+       acknowledge early, and an acknowledge that rises at ``a + 2`` lasts
+       one cycle. An acknowledge that rises at ``a``, ``a + 1`` or ``a + 2``
+       carries the read data, and ``reg_rdata`` holds it while ``reg_ack``
+       is high. From edge ``a + 3`` until 3 edges after ``rst_reg_n`` rises,
+       ``reg_ack`` is low and ``reg_rdata`` is zero. A command that the core
+       served before its side was reset has taken effect, whether or not it
+       was acknowledged. Repeat any transfer that was not acknowledged. A
+       request that is still high when the port leaves reset is a new
+       transfer, served once
    * - request raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises
      - served normally, once the port side has left reset 3 ``clk_reg``
        edges later

@@ -625,10 +625,15 @@ Register service
 ~~~~~~~~~~~~~~~~
 
 The calibration control serves a command from the register handshake in the
-first cycle in which the handshake holds it, with these exceptions. A PROFILE or
-PROFILE_UPPER access is served one cycle after its memory access, a CONTROL
-write with the load that it starts, and from release 1.3 a COEF read one
-cycle later than a plain register. The COEF read returns the coefficient
+first cycle in which the handshake holds it, with these exceptions. Counting
+the ``clk_core`` edge at which the first synchronizer flop takes the request
+as the first, the two synchronizer flops and the command register take the
+command to the handshake at the third edge, and a plain command is served at
+the fourth. Counting the ``clk_reg`` edge at which the first acknowledge flop
+takes the core's acknowledge as the first, ``reg_ack`` rises at the third.
+A PROFILE or PROFILE_UPPER access is served one cycle after its memory
+access, a CONTROL write with the load that it starts, and from release 1.3 a
+COEF read one cycle later than a plain register. The COEF read returns the coefficient
 that the bank held in that first cycle, as in earlier releases, but a register holds the selected coefficient for one
 cycle, so that the bank's read multiplexer has a stage of its own ahead of
 the handshake's read data register. The extra core cycle (0.89 ns) lies within
@@ -638,7 +643,8 @@ first cycle only outside a core reset, and once taken it is acknowledged in
 the next cycle even if a core reset starts there, with the value taken. A
 read therefore returns exactly what releases 1.1 and 1.2 return, and a
 command that meets a core reset in its first cycle is served after the reset,
-as before.
+as before. A PROFILE or PROFILE_UPPER access whose serving cycle falls in a
+core reset is served again after the clear and load.
 
 Freeze and profiles
 ~~~~~~~~~~~~~~~~~~~
@@ -678,18 +684,19 @@ that domain is forced open, so that the registers behind it see the reset.
      - Keeps
    * - ``rst_core_n``
      - valid pipeline, calibration state, coefficient bank, CONTROL (freeze
-       0, profile 0, STEP 7), PROFILE_HIGH, STATUS, ITERATION; starts the
-       profile memory clear
+       0, profile 0, STEP 7), PROFILE_HIGH, STATUS (PHASE CLEAR, active
+       profile 0, LIMIT flags 0), ITERATION; starts the profile memory clear
      - register handshake (core side), datapath registers
    * - ``rst_reg_n``
      - register port (``clk_reg`` side) and, through its own synchronizer into
-       ``clk_core``, the core side of the handshake
-     - everything else
+       ``clk_core``, the core side of the handshake but for its read data
+     - the handshake's read data register, which loads only with an
+       acknowledge, and everything else
 
 A core reset alone only holds off service at the register port. A request that
 is open meanwhile is neither acknowledged nor lost, and it is served once after
-the core leaves reset. A register reset alone drops ``reg_ack`` and the core
-side sees the request fall.
+the core leaves reset. A register reset alone drops ``reg_ack`` and resets
+the core side of the handshake, which keeps its read data.
 
 If ``rst_core_n`` is first sampled high at edge ``E0``, the core registers
 leave reset at edge ``E0 + 3``, and group ``E0 + 3`` is the first that is
@@ -725,9 +732,12 @@ below keep a margin above that.
        distributed reset
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles (20 ns)
-     - 2 cycles in ``clk_reg`` for the port side, and 2 ``clk_core`` cycles
-       for the copy that resets the core side of the handshake, which 4
-       ``clk_reg`` cycles (22 ``clk_core`` cycles) cover
+     - the port side's reset, which acts up to 4 ``clk_reg`` cycles after
+       the pin falls, before the core side of the handshake leaves its
+       reset, 3 ``clk_core`` cycles after the pin rises: more than 4
+       ``clk_reg`` cycles less 3 ``clk_core`` cycles (17.3 ns in speed grade
+       1, 17.5 ns in speed grade 2). With less, a request that the port
+       still holds is served again
 
 Memories
 --------
@@ -884,8 +894,10 @@ flip-flops are stitched by location into eight chains that differ in length by
 at most one. The kit's scan flip-flop has only an inverted output, so a chain
 inverts at every stage it passes through. A chain that passes from one clock
 domain to the other does so through a lockup latch, and no chain ends on the
-first stage of a synchronizer. ``scan_en`` is the test enable of every clock
-gate and is distributed by a buffer tree.
+first stage of a synchronizer. ``scan_en`` is the scan enable of every
+scan flip-flop and the test enable of every clock gate. It is distributed by
+a buffer tree that is timed in shift to every one of those pins, against the
+mean clock arrival like ``scan_in``, and holds setup and hold at each.
 
 Speed grade 2
 -------------
@@ -896,9 +908,11 @@ everything else is as speed grade 1 specifies it: function, the 6-cycle
 port latency, the iteration of 1,313 cycles, ports, register map, reset
 values, outline, pins and pin order, corners, 5% OCV, uncertainties,
 layers, IR drop, modes, scan chains and clock gating. Its RTL is release
-1.3's with one timing patch (``eco/sg2.patch``), its constraints are
-``constraints/sg2/func.sdc`` with speed grade 1's shift constraints, and it
-is laid out anew in release 1.3's outline. Its sign-off configuration is
+1.4's with one timing patch (``eco/sg2.patch``), and its constraints are
+``constraints/sg2/func.sdc`` with speed grade 1's shift constraints. It is
+laid out anew in release 1.3's outline from release 1.3's RTL and the same
+patch, and release 1.4's change is then made on that layout as an ECO, as
+for speed grade 1. Its sign-off configuration is
 ``signoff/scioto_bmc_sg2.toml``.
 
 Every figure that the period sets follows from 846.5 ps. The port budgets of
