@@ -26,9 +26,9 @@ NOT_COMPARED = {
                  "to the first synchronizer stages and without hold. The view states that bound as setup "
                  "arcs against the clock pins, which hold the block's clock latency, so no sign-off path "
                  "matches them",
-    "scan_en": "held at 0 by case analysis in the functional mode, so sign-off times no path from it. The view "
-               "is written with the case lifted and times it into every scan enable and clock gate, which "
-               "neither mode of sign-off times together",
+    "scan_en": "held at 0 by case analysis in the functional mode, so sign-off times no functional path from it. "
+               "The view is written with the case lifted and times it into every scan enable and clock gate, "
+               "which sign-off times only in the shift mode, against its own budget",
 }
 
 parser = argparse.ArgumentParser()
