@@ -87,7 +87,8 @@ echo "ci: sg2 started at $(date +%H:%M:%S)"
 (
   set -e
   "${others[@]}" make sg2-input-proof
-  "${others[@]}" make lockstep-pair LOCKSTEP_PAIR=sg2 LOCKSTEP_PAIR_CPUS="${rest[4]},${rest[5]}"
+  "${others[@]}" make lockstep-pair LOCKSTEP_PAIR=sg2 \
+    LOCKSTEP_PAIR_CPUS="${rest[4 % ${#rest[@]}]},${rest[5 % ${#rest[@]}]}"
   "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --only lock,design --out build/signoff-sg2-design
   "${others[@]}" make sg2-equivalence
   "${others[@]}" signoff run signoff/scioto_bmc_sg2.toml --early build/flow_sg2_base/place/scioto_bmc.def \
