@@ -17,16 +17,23 @@ interface specification, and the arithmetic, the calibration sequence and
 the resets in the Scioto-BMC specification. These notes cover what you need
 at the chip level.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is the release to integrate. It was signed off from a clean
-checkout with the three releases before it and passed its release run
-(run 20). Release 1.3 has the function of releases 1.1 and 1.2 and
-differs from release 1.2 only in the timing of the coefficient update and of
-the COEF register read, which close the router's coupling estimate that
-release 1.2 left open (see Crosstalk under What was not checked). A COEF read
-now takes one ``clk_core`` cycle more, which can show as one more ``clk_reg``
+Release 1.4 is the release to integrate. It was signed off from a clean
+checkout and passed its release run (run 23). Release 1.4 has the function
+of releases 1.1 to 1.3 and differs from release 1.3 in two repairs. A
+register read whose acknowledge rises in the ``clk_reg`` edges before a
+register reset acts now carries the read data, where release 1.3 gave zero
+(see the reset table under Resets). The scan enable's tree now meets hold at
+the SE pin of every scan flop in shift, which the shift constraints of
+releases 1.0 to 1.3 did not time. Timed so, release 1.3's layout misses it
+by up to 17.2 ps at TT, and releases 1.0 to 1.2 were not timed against
+these constraints (see Scan). Release 1.3 differs from release 1.2 only in
+the timing of the coefficient update and of the COEF register read, which
+close the router's coupling estimate that release 1.2 left open (see
+Crosstalk under What was not checked). A COEF read takes one ``clk_core``
+cycle more from release 1.3 on, which can show as one more ``clk_reg``
 cycle before ``reg_ack``, and returns the same value as before. Release 1.2
 differs from release 1.1 only in the update's timing, and release 1.1 from
 release 1.0 only in the coefficient update, which no longer drifts on a
@@ -36,14 +43,16 @@ configurations hold the ports, pin shapes and order, outline and clock trees
 to release 1.0's but for the listed clock leaf buffers and registers, so the
 abstract, the port list, the register map and the reset values are
 unchanged. The timing views, parasitics, netlist and GDS of each release are
-its own. Integrate release 1.3.1's views of release 1.3's layout: build them
-with ``make handoff-compare-timing13``, which writes the files listed below
-into ``build/flow_timing13/handoff``, reads them back and compares them with
-the sign-off timing (Timing views against sign-off, below). ``make
+its own. Integrate release 1.4's views: build them with ``make
+handoff-compare-release14``, which writes the files listed below into
+``build/flow_release14/handoff``, reads them back and compares them with the
+sign-off timing (Timing views against sign-off, below). ``make
 handoff-timing13``, ``make handoff-timing`` and ``make handoff-eco`` write
-and read back the views of releases 1.3, 1.2 and 1.1 as first released. Each ECO adds or removes flip-flops on the scan chains, so the
-chains' lengths and polarities differ between releases (table below):
-generate the test patterns from the netlist of the release you integrate.
+and read back the views of releases 1.3, 1.2 and 1.1 as first released.
+Releases 1.1 to 1.3 add or remove flip-flops on the scan chains, so the
+chains' lengths and polarities differ between releases (table below), and
+release 1.4 keeps release 1.3's chains: generate the test patterns from the
+netlist of the release you integrate.
 
 The sections below give release 1.0's figures from run 09. The later
 releases' figures from their clean sign-offs differ as follows.
@@ -52,26 +61,31 @@ releases' figures from their clean sign-offs differ as follows.
    :header-rows: 1
 
    * - Figure
+     - Release 1.4, run 23
      - Release 1.3, runs 19 and 20
      - Release 1.2, run 17
      - Release 1.1, run 13
      - Release 1.0, run 09
    * - Setup at SS, hold at FF (functional)
+     - +25.2 ps, +12.1 ps
      - +23.1 ps, +12.1 ps
      - +21.0 ps, +11.7 ps
      - +22.3 ps, +12.1 ps
      - +22.3 ps, +12.1 ps
    * - Shift: setup at SS, hold at FF
-     - +4.64 ns, +12.1 ps
+     - +4.64 ns, +12.1 ps, SE pins included
+     - +4.64 ns, +12.1 ps, SE pins not timed
      - +4.64 ns, +11.7 ps
      - +4.64 ns, +12.1 ps
      - +4.64 ns, +12.1 ps
    * - Power on the workload (TT), static IR drop
+     - 47.08 mW; 1.28%
      - 47.04 mW; 1.27%
      - 46.59 mW; 1.25%
      - 46.28 mW; 1.18% on VDD, 1.10% on VSS
      - 46.26 mW; 1.17% on VDD, 1.09% on VSS
    * - Scan chains
+     - as release 1.3
      - chains 0 and 1 of 850 flops, not inverting; chains 2 to 7 of 851,
        inverting
      - chains 0 to 5 of 830 flops, not inverting; chains 6 and 7 of 831,
@@ -80,11 +94,13 @@ releases' figures from their clean sign-offs differ as follows.
        818, not inverting
      - chains 0 to 6 of 817 flops, inverting; chain 7 of 816, not inverting
    * - Router's coupling estimate, setup at SS and hold at FF
+     - +1.1 ps with no failing end, and +5.9 ps
      - +4.4 ps with no failing end, and +5.9 ps
      - -27.1 ps on 22 ends and +1.8 ps
      - -139.3 ps and +7.9 ps
      - -10.6 ps and +7.6 ps
    * - COEF register read, core side
+     - as release 1.3
      - served one ``clk_core`` cycle after the request reaches the core
      - served in that cycle
      - served in that cycle
@@ -94,23 +110,23 @@ Speed grade 2
 -------------
 
 Speed grade 2 is the same block closed at 1.18125 GHz (846.5 ps) for a
-9.45 GS/s converter. It has release 1.3's function, latency, ports,
+9.45 GS/s converter. It has release 1.4's function, latency, ports,
 register map, reset values, outline, pins and pin order, so either grade
 drops into the same place on the die with the same top-level wiring. Only
 the core clock and the figures that follow from it change. It is a new
-layout from release 1.3's RTL and one timing patch, and it is not released
-yet: its sign-off is open on six testbench runs (see the note under the
-table). Build its views with ``make handoff-compare-sg2``, which writes them
-into ``build/flow_sg2/handoff`` with the same conventions as release
-1.3.1's, reads them back and compares them with the grade's sign-off
-timing.
+layout of release 1.3's RTL and one timing patch, with release 1.4's
+change made on it as an ECO, and it is not released yet: its sign-off is
+open on six testbench runs (see the note under the table). Build its views
+with ``make handoff-compare-sg2``, which writes them into
+``build/flow_sg2/handoff`` with the same conventions as release 1.4's,
+reads them back and compares them with the grade's sign-off timing.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Speed grade 1, release 1.3 (runs 19 and 20)
-     - Speed grade 2 (run 21)
+     - Speed grade 1, release 1.4 (run 23)
+     - Speed grade 2 (run 23)
    * - ``clk_core``
      - 1.125 GHz, 888.8 ps
      - 1.18125 GHz, 846.5 ps
@@ -118,33 +134,33 @@ timing.
      - 284 ps, 464 ps, 2.475 ns
      - 241.5 ps, 421.5 ps, 2.475 ns
    * - Setup at SS, hold at FF (functional)
-     - +23.1 ps, +12.1 ps
-     - +33.9 ps (``adc_data[5]``), +12.2 ps
-   * - Shift: setup at SS, hold at FF
+     - +25.2 ps, +12.1 ps
+     - +33.8 ps (``adc_data[39]``), +11.7 ps
+   * - Shift: setup at SS, hold at FF, SE pins included
      - +4.64 ns, +12.1 ps
-     - +4.67 ns, +12.2 ps
+     - +4.67 ns, +11.7 ps
    * - Router's coupling estimate, setup at SS and hold at FF
-     - +4.4 ps and +5.9 ps, no failing end
-     - +0.4 ps and +6.8 ps, no failing end, 57 ADC input ends within
+     - +1.1 ps and +5.9 ps, no failing end
+     - +0.3 ps and +6.7 ps, no failing end, 43 ADC input ends within
        10 ps of setup
    * - Power on the workload (TT), static IR drop
-     - 47.04 mW; 1.27%
+     - 47.08 mW; 1.28%
      - not measured by sign-off, which takes the activity from the
-       failing workload run; about 49 mW, release 1.3's dynamic power
+       failing workload run; about 49 mW, release 1.4's dynamic power
        scaled by the clock ratio, is an estimate
    * - Placed cells (without fill and taps), SLVT share
-     - 52,498 cells (7,459 um2), 19.0% SLVT
-     - 52,435 cells (7,606 um2), 22.5% SLVT
+     - 52,671 cells (7,473 um2), 19.2% SLVT
+     - 51,337 cells (7,505 um2), 23.0% SLVT
    * - Utilization of the core, final
      - 59.2%
-     - 59.7%
+     - 59.3%
    * - Scan chains
      - chains 0 and 1 of 850 flops, not inverting; chains 2 to 7 of 851,
        inverting
      - chains 0 to 6 of 851 flops, inverting; chain 7 of 850, not inverting
    * - Hand-off views against sign-off, SS and FF
-     - 1,204 arcs a corner within 3 ps (release 1.3.1's views)
-     - 1,204 arcs a corner within 3 ps (-0.73 to +1.21 ps)
+     - 1,204 arcs a corner within 3 ps (-0.69 to +1.19 ps)
+     - 1,204 arcs a corner within 3 ps (-0.73 to +1.20 ps)
 
 The port timing of the grade follows from its own period: the ADC's data
 must change no later than L + 580 ps, and the downconverter captures at
@@ -162,9 +178,9 @@ no mismatch in any compared group. So do the sign-off checks that replay
 them (the runs on the netlists, coverage, mutants, power and IR drop), so
 the grade's power and IR drop are not measured, and each stands in
 ``signoff/pending``.
-The grade's RTL is proved equal to release 1.3's in every cycle, and a
+The grade's RTL is proved equal to release 1.4's in every cycle, and a
 lockstep simulation of the grade against release 1.1 for 20 million cycles
-found no difference (run 21). If your host reads the bank back, expect it
+found no difference (run 23). If your host reads the bank back, expect it
 to take two iterations of either grade.
 
 Hand-off views
@@ -242,15 +258,15 @@ check-handoff``. Run 10 records what that check read and compared.
 Timing views against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Integrate release 1.3.1's views of release 1.3's layout. They have the same
-DEF, GDS and netlist as release 1.3, and their Liberty views are timed with
-the sign-off command's own parasitics of that layout, which the hand-off
-folder carries as its SPEF files. Build them with ``make
-handoff-compare-timing13``, which writes them into
-``build/flow_timing13/handoff``, reads them back and compares them with
-sign-off as described below. Release 1.3's views as first written were
-timed with the router's own extraction, and their clock-to-output arcs
-differ from sign-off by up to 6.2 ps at FF (run 21).
+Integrate release 1.4's views. They have release 1.4's DEF, GDS and
+netlist, and their Liberty views are timed with the sign-off command's own
+parasitics of that layout, which the hand-off folder carries as its SPEF
+files. Build them with ``make handoff-compare-release14``, which writes them
+into ``build/flow_release14/handoff``, reads them back and compares them
+with sign-off as described below. ``make handoff-compare-timing13`` does the
+same for release 1.3.1's views of release 1.3's layout. Release 1.3's views
+as first written were timed with the router's own extraction, and their
+clock-to-output arcs differ from sign-off by up to 6.2 ps at FF (run 21).
 
 The views reproduce the sign-off timing of the block when your timer follows
 the conventions below. These are what a top-level timer does by default with
@@ -301,7 +317,7 @@ the two agree. The project's probes of the ``clk_reg`` pin show this.
 How the views are compared
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make handoff-compare-timing13`` times the final netlist of release 1.3 as
+``make handoff-compare-release14`` times the final netlist of release 1.4 as
 sign-off times it, with the sign-off command's Liberty files and parasitics
 and the functional constraints (``BUFx2_ASAP7_75t_L`` drivers, 4 fF loads,
 5% derates). It then times each view as a cell of a small top level, under
@@ -314,8 +330,8 @@ falling port, at the late and the early side, at SS and FF. The tolerance is
 eighth of the 25 ps setup uncertainty, so a view within it keeps most of the
 margin that the constraints reserve for the chip.
 
-On release 1.3's layout every one of the 1,204 arcs at each corner is within
-the tolerance, and the comparison passes (run 21). The table gives view
+On release 1.4's layout every one of the 1,204 arcs at each corner is within
+the tolerance, and the comparison passes (run 23). The table gives view
 minus sign-off.
 
 .. list-table::
@@ -326,15 +342,15 @@ minus sign-off.
      - FF (ps)
    * - ``adc_*`` setup and hold
      - -0.13 to +0.23
-     - -0.03 to +0.12
+     - -0.04 to +0.12
    * - ``ddc_*`` clock-to-output, late and early
      - -0.69 to +0.79
      - -0.44 to +0.45
    * - ``reg_*`` inputs, setup and hold
-     - -0.56 to +1.18
+     - -0.56 to +1.19
      - -0.67 to +1.10
    * - ``reg_ack``, ``reg_rdata``, late and early
-     - +0.54 to +1.18
+     - +0.53 to +1.12
      - +0.64 to +1.10
    * - ``scan_in`` setup and hold, ``scan_out`` clock-to-output
      - -0.43 to +0.52
@@ -367,7 +383,8 @@ The ports are treated as follows.
      - asynchronous (see below)
    * - ``scan_en``
      - no
-     - held at 0 in the functional mode, so sign-off times no path from it
+     - held at 0 in the functional mode, so the functional sign-off has no
+       path from it, and the shift mode times it against its own budget
 
 The reset pins reach only the first stage of the block's synchronizers, and
 sign-off bounds that path inside the block with ``set_max_delay 888.8
@@ -378,9 +395,10 @@ check of the reset's release at the pin, but it is not the block's bound,
 and under ``-ignore_clock_latency`` it would be optimistic by that latency.
 Time your reset tree up to the pins with your own constraints. ``scan_en``
 is written into the view with its case analysis lifted, so its arcs cover
-every scan enable and clock gate of the block. Neither mode of sign-off
-times them together, because the functional mode holds ``scan_en`` at 0 and
-shift holds every scan enable at 1.
+every scan enable and clock gate of the block. Sign-off times the same
+paths in the shift mode, with the 4 ns budget of the Scan section, and the
+functional mode holds ``scan_en`` at 0, so the view's ``scan_en`` arcs are
+not compared.
 
 ``make handoff-compare-broken`` shows the comparison failing on four broken
 copies of the SS view: a setup table shifted by 10 ps, a missing pin, late
@@ -571,10 +589,16 @@ Each reset can also be used alone.
        and all 32 profiles are cleared. The loop starts again by itself
    * - ``rst_reg_n``
      - no effect
-     - ``reg_ack`` low and ``reg_rdata`` zero from the third ``clk_reg``
-       edge after assertion to the third edge after release. The core sees
-       the request fall, and a write it had accepted has taken effect.
-       Repeat any transfer that was not acknowledged
+     - with ``a`` the first ``clk_reg`` edge that samples the pin low, an
+       acknowledge that rises at ``a``, ``a + 1`` or ``a + 2`` carries the
+       read data, and ``reg_ack`` can fall at ``a + 2`` with ``reg_req``
+       still high. ``reg_ack`` is low and ``reg_rdata`` zero from edge
+       ``a + 3`` to the third edge after release. The core side of the
+       handshake is reset 3 to 4 ``clk_core`` cycles after the pin falls,
+       and a command that it served before then has taken effect, whether
+       or not it was acknowledged. Repeat any transfer that was not
+       acknowledged. A request still high when the port leaves reset is
+       served once, as a new transfer
      - no effect
 
 The Resets section of the specification gives the cycle-by-cycle sequence,
@@ -607,11 +631,11 @@ Every transfer is a four-phase handshake on ``clk_reg``.
      - raise the next ``reg_req`` only once you see ``reg_ack`` low
      - lowers ``reg_ack``
 
-``reg_rdata`` keeps its value until the next acknowledge. A plain register
-read takes about 5 ``clk_reg`` cycles from request to acknowledge. Accesses
-that meet the calibration control take longer, but the core serves every
-request within 300 ``clk_core`` cycles of seeing it, plus the synchronizer
-cycles. A request that you lower before its acknowledge is a protocol error.
+``reg_rdata`` keeps its value until the next acknowledge or register reset.
+A plain register read takes about 5 ``clk_reg`` cycles from request to
+acknowledge. Accesses that meet the calibration control take longer, but the
+core serves every request within 300 ``clk_core`` cycles of seeing it, plus
+the synchronizer cycles. A request that you lower before its acknowledge is a protocol error.
 The interface specification's Register map section lists the registers.
 
 Calibration in use
@@ -822,10 +846,11 @@ between L + 6 ns after the edge and L after the next edge. These windows
 follow from the shift budgets of 4 ns each way, which count from the mean
 ``clk_core`` arrival because every chain begins and ends on a ``clk_core``
 flop. ``scan_en`` is timed in shift like ``scan_in``, with a 4 ns budget
-against the same mean arrival, because it is also the test enable of the clock
-gates. Change it in the same window as ``scan_in``. Scan capture at the
-functional clock is not constrained, so take the capture cycle at the shift
-period.
+against the same mean arrival, to the SE pin of every scan flop and to the
+test enable of every clock gate, at SS, TT and FF. In release 1.4 every SE
+pin meets hold there by at least 39.3 ps at SS, 20.4 ps at TT and 16.0 ps
+at FF (run 23). Change it in the same window as ``scan_in``. Scan capture at the functional clock is not
+constrained, so take the capture cycle at the shift period.
 
 The kit's scan flop has only an inverted output, so every stage inverts. A
 chain's output is its input delayed by the chain's length and inverted when
@@ -890,9 +915,16 @@ command's help texts are the sources.
   the ADC inputs into the sample registers (``adc_valid`` and ``adc_data``
   to ``p_data``, +4.4 ps at worst), whose paths carry the hold buffers that
   the port's hold budget needs, two are the update's leak sum from the bank
-  and one a correction register from ``next_coef``. Treat the ADC input
-  paths as the ones at risk, and include the block in your chip-level
-  crosstalk analysis if you have one.
+  and one a correction register from ``next_coef``. Release 1.4's ECO
+  keeps the estimate met: +1.1 ps of setup at SS with no end that misses,
+  and +5.9 ps of hold at FF (``make crosstalk-classes
+  FLOW=build/flow_release14``, run 23). Of its 49 ends below +10 ps, the
+  worst are the correlator's accumulators behind the calibration control's
+  count (+1.1 ps at worst), whose paths share cells that the ECO resized on
+  paths through its new read data cones, and most of the others are the ADC
+  inputs as in release 1.3. Treat the ADC input and accumulator paths as the
+  ones at risk, and include the block in your chip-level crosstalk analysis
+  if you have one.
 - Clock-domain crossings are judged by structure only. Gray coding, pulse
   width, data stability, reconvergence, reset-domain crossings, scan paths
   and the inside of macros are not judged, and the shift mode was not

@@ -229,11 +229,24 @@ wires and ideal clocks; figures of routed runs come from the sign-off command.
      - 0
      - 26,587
 
+   * - ``r23_release_1_4``, release 1.4 as an ECO on release 1.3 and on
+       the grade's own layout, clean ``make signoff`` of ``3478321`` and
+       release 1.4's ``--release`` run
+     - 1.4 SIGNOFF PASS, grade SIGNOFF OPEN, make signoff PASS in 78 min;
+       release run SIGNOFF PASS, 30 passed
+     - +25.2 (1.4), +33.8 (grade); +1.1 and +0.3 with coupling
+     - 0; 0 with coupling
+     - +12.1 (1.4), +11.7 (grade); +5.9 and +6.7 with coupling
+     - 0
+     - 0
+     - 26,587
+
 ``signoff.csv`` holds the main figures of the layout of runs 09 and 10 under
 ``scioto_bmc``, those of release 1.1's ECO layout of run 12 under
 ``scioto_bmc_eco``, and those of release 1.2's layout of commit ``cf04f59``
 under ``scioto_bmc_timing`` (run 17), and those of release 1.3's layout of
 trial 7, the same DEF as ``make eco-timing13`` builds, under
-``scioto_bmc_timing13`` (run 19), and those of speed grade 2's layout of
-commit ``1ad6011`` under ``scioto_bmc_sg2`` (run 21). It is
+``scioto_bmc_timing13`` (run 19), and those of release 1.4's layout and of speed grade 2's layout of commit
+``3478321`` under ``scioto_bmc_release14`` and ``scioto_bmc_sg2`` (run
+23), from the clean ``make signoff SIGNOFF_RECORD=--record``. It is
 written by the sign-off command's ``--record`` option. Do not edit it by hand.

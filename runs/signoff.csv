@@ -31,18 +31,34 @@ scioto_bmc_eco,setup_slack_ns,0.022254
 scioto_bmc_eco,synth_cells,40012
 scioto_bmc_eco,timed_endpoints,27820
 scioto_bmc_eco,wire_length_um,395971
-scioto_bmc_sg2,cell_area_um2,7605.89
+scioto_bmc_release14,bench_iteration_cycles,1313
+scioto_bmc_release14,bench_latency_cycles,6
+scioto_bmc_release14,bench_samples_per_cycle,8
+scioto_bmc_release14,cell_area_um2,7473.47
+scioto_bmc_release14,core_area_um2,25868.7
+scioto_bmc_release14,die_area_um2,26587.4
+scioto_bmc_release14,excepted_endpoints,260
+scioto_bmc_release14,exceptions,11
+scioto_bmc_release14,hold_slack_ns,0.012097
+scioto_bmc_release14,max_delays_ns,10.8888
+scioto_bmc_release14,period_ns,0.8888
+scioto_bmc_release14,power_mw,47.0772
+scioto_bmc_release14,setup_slack_ns,0.025208
+scioto_bmc_release14,synth_cells,41795
+scioto_bmc_release14,timed_endpoints,35698
+scioto_bmc_release14,wire_length_um,409453
+scioto_bmc_sg2,cell_area_um2,7504.75
 scioto_bmc_sg2,core_area_um2,25868.7
 scioto_bmc_sg2,die_area_um2,26587.4
 scioto_bmc_sg2,excepted_endpoints,252
-scioto_bmc_sg2,exceptions,12
-scioto_bmc_sg2,hold_slack_ns,0.012239
+scioto_bmc_sg2,exceptions,11
+scioto_bmc_sg2,hold_slack_ns,0.011651
 scioto_bmc_sg2,max_delays_ns,10.8465
 scioto_bmc_sg2,period_ns,0.8465
-scioto_bmc_sg2,setup_slack_ns,0.033918
-scioto_bmc_sg2,synth_cells,41440
-scioto_bmc_sg2,timed_endpoints,28888
-scioto_bmc_sg2,wire_length_um,384260
+scioto_bmc_sg2,setup_slack_ns,0.033791
+scioto_bmc_sg2,synth_cells,41026
+scioto_bmc_sg2,timed_endpoints,35695
+scioto_bmc_sg2,wire_length_um,383356
 scioto_bmc_timing,bench_iteration_cycles,1313
 scioto_bmc_timing,bench_latency_cycles,6
 scioto_bmc_timing,bench_samples_per_cycle,8
