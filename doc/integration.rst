@@ -21,8 +21,8 @@ Release 1.4
 -----------
 
 Release 1.4 is the release to integrate. It was signed off from a clean
-checkout and passed its release run (run 23). Release 1.4 has the function
-of releases 1.1 to 1.3 and differs from release 1.3 in two repairs. A
+checkout and passed its release run (run 23). Release 1.4 differs from
+release 1.3 in two repairs and in nothing else that you see at the ports. A
 register read whose acknowledge rises in the ``clk_reg`` edges before a
 register reset acts now carries the read data, where release 1.3 gave zero
 (see the reset table under Resets). The scan enable's tree now meets hold at
