@@ -928,7 +928,9 @@ command's help texts are the sources.
 - Clock-domain crossings are judged by structure only. Gray coding, pulse
   width, data stability, reconvergence, reset-domain crossings, scan paths
   and the inside of macros are not judged, and the shift mode was not
-  searched.
+  searched. The register reset's effect on a read in flight is tested on
+  the RTL with zero delays, for reads of CONTROL and PROFILE_HIGH (the
+  testbench's ``reset_reg`` run), and not on a netlist.
 - The equivalence proofs compare the functional mode only (``scan_en`` at 0)
   and do not compare ``scan_out``. They do not judge glitches, delays or the
   power-up state. In run 09, 18 of 20,617 compare points against the RTL rest
