@@ -53,8 +53,9 @@ if {[info exists ::env(VIEW_MODE)]} {
   read_sdc $inputs/view.sdc
   set_propagated_clock [all_clocks]
 
-  # Lift the case analysis on scan_en. Both modes hold it constant, so the
-  # view would give the pin no arcs and the integrator could not time it.
+  # Lift the case analysis on scan_en. The functional constraints hold it at
+  # 0, so the view would give the pin no arcs and the integrator could not
+  # time it.
   unset_case_analysis [get_ports scan_en]
 
   # Write the corner's timing view and the parasitics it was timed with

@@ -51,8 +51,9 @@ set violations [count_rule_violations $folder/drc.rpt]
 puts "route: $violations rule violations after detailed routing"
 
 # Repair slew, setup and hold on the extracted wires, and route what
-# changed. Case analysis holds scan_en constant in both modes, which hides the
-# slew of its tree from the repair, so it is lifted for the slew repair alone.
+# changed. The functional constraints hold scan_en at 0, which hides the slew
+# of its tree from the repair, so the case analysis is lifted for the slew
+# repair alone.
 # The margins cover what sign-off's extraction reads worse.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
